@@ -69,7 +69,7 @@ Port               Dir   Width  Function
 ``tile_credit``    in    1      one credit returned per cycle high
 ``bist_start``     in    1      one-cycle pulse that starts March C- on the four banks
 ``bist_done``      out   1      set when the run ends, cleared by ``bist_start`` and reset
-``bist_fail``      out   4      sticky miscompare of bank ``b``, cleared by ``bist_start``
+``bist_fail``      out   4      sticky miscompare of bank ``b``, cleared by start and reset
 ``scan_in``        in    4      scan chain inputs
 ``scan_out``       out   4      scan chain outputs
 ``scan_en``        in    1      scan shift enable
@@ -215,10 +215,10 @@ Queues and TREADY
 
 Each lane has a queue of four entries behind a head register, five words in
 all. The occupancy of lane ``k`` counts its head register and its four
-entries. ``s_axis_tready`` is low in a cycle when any lane's occupancy was 2 or
-more after the previous edge. At most three beats are accepted after an
-occupancy reaches 2, so a queue never holds more than four words and one
-place stays spare. At full rate each
+entries. ``s_axis_tready`` is high in a cycle only when every lane's occupancy was
+at most 1 after the edge two edges before the cycle's end. Three beats that
+this count does not yet include can be accepted, so a queue never holds more
+than four words and one place stays spare. At full rate each
 occupancy stays at 1 and ``s_axis_tready`` stays high.
 
 ``s_axis_tready`` is also low while the core is in reset and for the cycles
