@@ -1,0 +1,87 @@
+{
+  "top": "pqd_top",
+  "files": [
+    "rtl/pqd_clock_gate.sv",
+    "rtl/pqd_scale_lane.sv",
+    "rtl/pqd_permute.sv",
+    "rtl/pqd_layout_table.sv",
+    "rtl/pqd_bank.sv",
+    "rtl/pqd_bist.sv",
+    "rtl/pqd_issue.sv",
+    "rtl/pqd_slice.sv",
+    "rtl/pqd_sync.sv",
+    "rtl/pqd_reset_sync.sv",
+    "rtl/pqd_lane_queue.sv",
+    "rtl/pqd_config_decoder.sv",
+    "rtl/pqd_status_snapshot.sv",
+    "rtl/pqd_bist_ctrl.sv",
+    "rtl/pqd_tap.sv",
+    "rtl/pqd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pqd_tb",
+    "files": [
+      "tb/pqd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=decode",
+      "+test=workload",
+      "+test=starve",
+      "+test=core_reset",
+      "+test=tap_reset",
+      "+test=resets",
+      "+test=bist",
+      "+test=malformed"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pqd_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pqd_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_weights_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

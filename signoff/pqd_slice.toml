@@ -1,0 +1,29 @@
+include = "signoff/pqd_slice.limits.toml"
+design = "designs/pqd_slice.json"
+
+[files]
+synth = "build/pqd_slice/1_synth.v"
+odb = "build/pqd_slice/6_final.odb"
+gds = "build/pqd_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pqd_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pqd_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+lib = "build/kit/fakeram_256x64.lib"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after global placement"
+
+[power]
+workload = "test=workload"
