@@ -1,0 +1,164 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+KIT_DIR ?= build/kit
+BANK_LIB ?= $(KIT_DIR)/fakeram_256x64.lib
+BANK_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+PERIOD_PS := 888.889
+
+export PLATFORM_DIR THREADS BANK_LIB BANK_LEF
+export YOSYS_MAX_THREADS := $(THREADS)
+export QT_QPA_PLATFORM := offscreen
+
+TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2>/dev/null)
+
+.PHONY: all ci ci-slice slice slice-synth slice-floorplan slice-pdn slice-global slice-place \
+  slice-report slice-views top-synth clean-slice FORCE
+.DELETE_ON_ERROR:
+
+all: slice-views
+
+# content stamps
+# A stamp holds the hash of a stage's inputs and settings. It is rewritten only
+# when the hash changes, and stages depend on stamps, so they redo on content.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# run time of a stage, appended to its level's log folder
+define timed
+	@mkdir -p $(2)/logs
+	@start=$$(date +%s); $(1) && echo "$(3) $$(( $$(date +%s) - start )) s" >> $(2)/logs/runtime.txt
+endef
+
+# bank view
+# The kit's bank Liberty carries placeholder power, so both levels use a copy
+# without its power groups, timing unchanged.
+BANK_LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+$(KIT_DIR)/bank_lib.stamp: FORCE
+	$(call stamp,$(BANK_LIB_SOURCE) flow/liberty_without_power.tcl)
+
+$(BANK_LIB): $(KIT_DIR)/bank_lib.stamp
+	tclsh flow/liberty_without_power.tcl $(BANK_LIB_SOURCE) $@
+
+# slice
+SLICE_DIR ?= build/pqd_slice
+SLICE_RTL := $(addprefix rtl/,pqd_slice.sv pqd_issue.sv pqd_bank.sv pqd_scale_lane.sv \
+  pqd_layout_table.sv pqd_permute.sv pqd_bist.sv pqd_clock_gate.sv)
+SLICE_FUNC_SDC ?= constraints/pqd_slice.func.sdc
+SLICE_SHIFT_SDC ?= constraints/pqd_slice.shift.sdc
+SLICE_SETTINGS ?= flow/pqd_slice/settings.tcl
+SLICE_PLATFORM := flow/platform.tcl $(BANK_LIB) $(BANK_LEF)
+SLICE_ENV = OUT_DIR=$(SLICE_DIR) IN_DIR=$(SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) \
+  NETLIST=$(SLICE_DIR)/1_synth.v FUNC_SDC=$(SLICE_FUNC_SDC) VIEWS_SDC=$(SLICE_DIR)/pqd_slice.views.sdc
+slice_openroad = $(SLICE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
+  -log $(SLICE_DIR)/logs/$(1).log -exit flow/pqd_slice/$(2).tcl
+
+slice-synth: $(SLICE_DIR)/1_synth.v
+slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
+slice-pdn: $(SLICE_DIR)/3_pdn.odb
+slice-global: $(SLICE_DIR)/4_1_global.odb
+slice-place: $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/reports/4_place.summary.txt
+slice-report: $(SLICE_DIR)/reports/4_place.summary.txt
+slice-views: $(SLICE_DIR)/pqd_slice.lef $(SLICE_DIR)/pqd_slice_ss.lib $(SLICE_DIR)/pqd_slice_ff.lib
+slice: slice-place slice-views
+
+$(SLICE_DIR)/synth.stamp: $(BANK_LIB) FORCE
+	$(call stamp,$(SLICE_RTL) flow/synth.tcl $(BANK_LIB),$(PERIOD_PS) $(TOOL_VERSIONS))
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.stamp
+	$(call timed,DESIGN=pqd_slice OUT_DIR=$(SLICE_DIR) RTL_FILES="$(SLICE_RTL)" BLACKBOXES= \
+	  PERIOD_PS=$(PERIOD_PS) $(YOSYS) -c flow/synth.tcl -q -l $(SLICE_DIR)/logs/1_synth.log,$(SLICE_DIR),1_synth)
+
+$(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/floorplan.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.stamp
+	$(call timed,$(call slice_openroad,2_floorplan,floorplan),$(SLICE_DIR),2_floorplan)
+
+$(SLICE_DIR)/shift_sdc.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SHIFT_SDC) flow/pqd_slice/check_sdc.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_DIR)/reports/shift_sdc.txt: $(SLICE_DIR)/shift_sdc.stamp
+	@mkdir -p $(@D)
+	$(call timed,MODE_SDC=$(SLICE_SHIFT_SDC) $(call slice_openroad,check_shift_sdc,check_sdc),$(SLICE_DIR),check_shift_sdc)
+	@echo "$(SLICE_SHIFT_SDC) matches the design" > $@
+
+$(SLICE_DIR)/pdn.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) flow/pqd_slice/pdn.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/pdn.stamp
+	$(call timed,$(call slice_openroad,3_pdn,pdn),$(SLICE_DIR),3_pdn)
+
+$(SLICE_DIR)/global.stamp: $(SLICE_DIR)/3_pdn.odb FORCE
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/global_place.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_DIR)/4_1_global.odb: $(SLICE_DIR)/global.stamp
+	$(call timed,$(call slice_openroad,4_1_global,global_place),$(SLICE_DIR),4_1_global)
+
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/4_1_global.odb FORCE
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/place.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/place.stamp
+	$(call timed,$(call slice_openroad,4_place,place),$(SLICE_DIR),4_place)
+
+$(SLICE_DIR)/report.stamp: $(SLICE_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/report.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_DIR)/reports/4_place.summary.txt: $(SLICE_DIR)/report.stamp
+	$(call timed,STAGE=4_place $(call slice_openroad,4_place_report,report),$(SLICE_DIR),4_place_report)
+
+# slice views for the top
+# Each timing view is written in a session with its corner alone, from an SDC
+# without driving cells, which write_timing_model would count into every arc.
+$(SLICE_DIR)/pqd_slice.views.sdc: $(SLICE_FUNC_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/pqd_slice.views.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_PLATFORM) flow/pqd_slice/abstract.tcl flow/pqd_slice/timing_model.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_DIR)/pqd_slice.lef: $(SLICE_DIR)/views.stamp
+	$(call timed,$(call slice_openroad,abstract,abstract),$(SLICE_DIR),abstract)
+
+corner_ss := slow
+corner_ff := fast
+
+$(SLICE_DIR)/pqd_slice_%.lib: $(SLICE_DIR)/views.stamp
+	$(call timed,CORNERS=$(corner_$*) $(call slice_openroad,timing_model_$*,timing_model),$(SLICE_DIR),timing_model_$*)
+
+# continuous integration
+# The slice flow through global placement, which stops on a constraint that
+# names nothing, an unconstrained endpoint, an illegal macro or a supply pin
+# left unconnected.
+ci: ci-slice
+
+ci-slice: $(SLICE_DIR)/4_1_global.odb $(SLICE_DIR)/reports/shift_sdc.txt
+
+clean-slice:
+	rm -rf $(SLICE_DIR)
+
+# top
+TOP_DIR ?= build/pqd_top
+# The slices are black boxes with the slice RTL's ports. slang still parses
+# the slice's units, so their files are read as well.
+TOP_RTL := $(addprefix rtl/,pqd_top.sv pqd_lane_queue.sv pqd_config_decoder.sv pqd_tap.sv \
+  pqd_bist_ctrl.sv pqd_reset_sync.sv pqd_sync.sv pqd_status_snapshot.sv) $(SLICE_RTL)
+
+top-synth: $(TOP_DIR)/1_synth.v
+
+$(TOP_DIR)/synth.stamp: $(BANK_LIB) FORCE
+	$(call stamp,$(TOP_RTL) flow/synth.tcl $(BANK_LIB),$(PERIOD_PS) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
+	$(call timed,DESIGN=pqd_top OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" BLACKBOXES=pqd_slice \
+	  PERIOD_PS=$(PERIOD_PS) $(YOSYS) -c flow/synth.tcl -q -l $(TOP_DIR)/logs/1_synth.log,$(TOP_DIR),1_synth)
+
+FORCE:
+
+-include flow/pqd_top/top.mk

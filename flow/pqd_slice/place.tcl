@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] .. platform.tcl]
+source $::env(SETTINGS)
+
+read_db $::env(IN_DIR)/4_1_global.odb
+prepare_design
+read_constraints $::env(FUNC_SDC)
+
+estimate_parasitics -placement
+
+# electrical repair
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# timing repair
+repair_timing -setup -repair_tns 100
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supply check
+connect_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUT_DIR)/4_place.odb

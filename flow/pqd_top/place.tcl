@@ -1,0 +1,255 @@
+read_db $::env(OUT_DIR)/2_2_pdn.odb
+source [file dirname [info script]]/libraries.tcl
+set block [ord::get_db_block]
+set reports $::env(OUT_DIR)/reports
+file mkdir $reports
+
+# nets whose loads are all gone, with the drivers that fed only them
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
+# a bus bit's name carries escaped brackets when the netlist split the bus into single ports
+proc port_bit {bus index} {
+  set block [ord::get_db_block]
+  foreach name [list "$bus\[$index\]" "$bus\\\[$index\\\]"] {
+    set term [$block findBTerm $name]
+    if {$term ne "NULL"} {
+      return $term
+    }
+  }
+  error "no port $bus\[$index\]"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# constraints
+# a name in the SDC that matches nothing stops the stage
+utl::teeStringBegin
+read_sdc $::env(FUNC_SDC)
+set messages [utl::teeStringEnd]
+if {[regexp -line {^.*(not found|matched no|no objects|matches nothing).*$} $messages unmatched]} {
+  utl::error FLW 1 "$::env(FUNC_SDC) names objects that do not exist: $unmatched"
+}
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# the resizer keeps to RVT and LVT, so that the SLVT share stays where synthesis left it
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+
+# scan flops
+# every core register takes its SDFH twin, of the same threshold voltage, under its own name.
+# TAP registers (on tck, and the only ones with an asynchronous reset) and synchronizer stages
+# stay off the chains
+set tap_registers [lmap pin [all_registers -clock tck -clock_pins] {sta::sta_to_db_inst [$pin instance]}]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set chain_registers {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx\d_ASAP7_75t_(\w+)$} $master_name -> flavour]} continue
+  set name [$inst getName]
+  if {[string match *_sync/* $name] || $inst in $tap_registers} continue
+  set nets [lmap pin {CLK D QN} {[$inst findITerm $pin] getNet}]
+  set group [$inst getGroup]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$flavour] $name]
+  foreach pin {CLK D QN} net $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_en_net
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  lappend chain_registers $inst
+}
+puts "scan flops: [llength $chain_registers]"
+
+# global placement
+# the slices are fixed and the ports were placed with the floorplan
+set start [clock seconds]
+global_placement -skip_io -timing_driven -density 0.55
+puts "global placement: [expr {[clock seconds] - $start}] s"
+write_db $::env(OUT_DIR)/3_1_place_gp.odb
+
+# the grouped cells now sit in their regions, which go, as the legalizer would otherwise push
+# the port buffers and the repair buffers out of them
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# spine and strip rows
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set spine_top 0
+set row_area {spine 0 strip 0}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set part [expr {[$box yMax] < $middle ? "spine" : "strip"}]
+  if {$part eq "spine"} {
+    set spine_top [expr {max($spine_top, [$box yMax])}]
+  }
+  dict set row_area $part [expr {[dict get $row_area $part] + double([$box dx]) * [$box dy]}]
+}
+
+# top chains
+# eight chains on scan_in[39:32], whose ports are on the west edge. Chain k runs east through
+# the k-th of eight equal horizontal bands of the spine's flops and back west through the k-th
+# band of the strip's, so that both of its port wires stay at the west end
+set spine {}
+set strip {}
+foreach inst $chain_registers {
+  lassign [centre $inst] x y
+  if {$y < $spine_top} {
+    lappend spine [list $inst $x $y]
+  } else {
+    lappend strip [list $inst $x $y]
+  }
+}
+set spine [lsort -integer -index 2 $spine]
+set strip [lsort -integer -index 2 $strip]
+set chain_count 8
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order {}
+  foreach {part direction} [list $spine -increasing $strip -decreasing] {
+    set first [expr {$chain * [llength $part] / $chain_count}]
+    set last [expr {($chain + 1) * [llength $part] / $chain_count - 1}]
+    foreach entry [lsort -integer $direction -index 1 [lrange $part $first $last]] {
+      lappend order [lindex $entry 0]
+    }
+  }
+
+  set port [expr {32 + $chain}]
+  set input [port_bit scan_in $port]
+  if {[$input getNet] eq "NULL"} {
+    set net [$block findNet [$input getName]]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$input getName]]
+    }
+    $input connect $net
+  }
+  set previous [$input getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # the RTL ties the top's own scan outputs low; the tie and its buffer go, and the last flop
+  # drives the port
+  set output [port_bit scan_out $port]
+  set constant [$output getNet]
+  $output disconnect
+  remove_unloaded $constant
+  $output connect $previous
+  puts "chain $port: [llength $order] flops"
+}
+
+# port buffers and electrical repair
+# scan_en and scan_mode are constants in functional mode, and the resizer leaves a constant
+# net alone, so they are freed while ports are buffered and the 6,000 scan enable pins get a
+# tree; the fanout limit makes that a tree rather than a chain
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set_max_fanout 24 [current_design]
+buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+set ties {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master_name -> level]} {
+    dict set ties $master_name [expr {$level eq "HI" ? "H" : "L"}]
+  }
+}
+dict for {master_name pin} $ties {
+  repair_tie_fanout -separation 5 $master_name/$pin
+}
+detailed_placement
+
+# timing repair on global routes
+# the top's nets run hundreds of microns on M4 to M7, which the placement estimate's average
+# wire of 32 ohm/um overstates, so repair and the reports take the global router's layers
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route
+estimate_parasitics -global_routing
+set start [clock seconds]
+repair_timing -setup
+puts "timing repair: [expr {[clock seconds] - $start}] s"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# supplies of the new buffers and scan flops
+global_connect
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating]} {
+  utl::error FLW 2 "[llength $floating] supply pins are unconnected, among them [lrange $floating 0 9]"
+}
+
+# unconstrained endpoints
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+set problems [utl::teeStringEnd]
+set file [open $reports/3_place.check_setup.txt w]
+puts $file $problems
+close $file
+if {[string trim $problems] ne ""} {
+  utl::error FLW 3 "check_setup finds problems, see $reports/3_place.check_setup.txt"
+}
+
+# reports
+report_checks -path_delay max -group_path_count 20 -unique_paths_to_endpoint -format end -digits 1 \
+  > $reports/3_place.endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/3_place.paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place.electrical.txt
+set cells 0
+set area {spine 0 strip 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  lassign [centre $inst] x y
+  set part [expr {$y < $spine_top ? "spine" : "strip"}]
+  dict set area $part [expr {[dict get $area $part] + double([$master getWidth]) * [$master getHeight]}]
+}
+set summary [open $reports/3_place.summary.txt w]
+puts $summary "cells, taps and slices aside: $cells"
+puts $summary [format "spine utilization: %.1f%%" [expr {100.0 * [dict get $area spine] / [dict get $row_area spine]}]]
+puts $summary [format "north strip utilization: %.1f%%" [expr {100.0 * [dict get $area strip] / [dict get $row_area strip]}]]
+puts $summary [format "worst setup slack at SS: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "total negative slack at SS: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $summary
+puts [read [open $reports/3_place.summary.txt]]
+
+write_db $::env(OUT_DIR)/3_place.odb
+write_def $::env(OUT_DIR)/3_place.def
