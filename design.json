@@ -67,7 +67,8 @@
   "spec": "doc/spec.rst",
   "model": "model/pqd_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pqd_slice"
   ],
   "platform": "asap7",
   "flow": {
