@@ -16,7 +16,7 @@ export QT_QPA_PLATFORM := offscreen
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2>/dev/null)
 
 .PHONY: all ci ci-slice slice slice-synth slice-floorplan slice-pdn slice-global slice-place \
-  slice-report slice-views top-synth clean-slice FORCE
+  slice-report slice-views top-synth check-floorplan xcheck clean-slice FORCE
 .DELETE_ON_ERROR:
 
 all: slice-views
@@ -61,12 +61,12 @@ slice_openroad = $(SLICE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS
   -log $(SLICE_DIR)/logs/$(1).log -exit flow/pqd_slice/$(2).tcl
 
 slice-synth: $(SLICE_DIR)/1_synth.v
-slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
-slice-pdn: $(SLICE_DIR)/3_pdn.odb
-slice-global: $(SLICE_DIR)/4_1_global.odb
-slice-place: $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/reports/4_place.summary.txt
-slice-report: $(SLICE_DIR)/reports/4_place.summary.txt
-slice-views: $(SLICE_DIR)/pqd_slice.lef $(SLICE_DIR)/pqd_slice_ss.lib $(SLICE_DIR)/pqd_slice_ff.lib
+slice-floorplan: $(SLICE_DIR)/2_1_floorplan.odb
+slice-pdn: $(SLICE_DIR)/2_2_pdn.odb
+slice-global: $(SLICE_DIR)/3_2_place_gp.odb
+slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/reports/3_place.summary.txt
+slice-report: $(SLICE_DIR)/reports/3_place.summary.txt
+slice-views: $(SLICE_DIR)/pqd_slice.lef $(SLICE_DIR)/pqd_slice_ss.lib $(SLICE_DIR)/pqd_slice_tt.lib $(SLICE_DIR)/pqd_slice_ff.lib
 slice: slice-place slice-views
 
 $(SLICE_DIR)/synth.stamp: $(BANK_LIB) FORCE
@@ -79,10 +79,10 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.stamp
 $(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
 	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/floorplan.tcl,$(TOOL_VERSIONS))
 
-$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.stamp
-	$(call timed,$(call slice_openroad,2_floorplan,floorplan),$(SLICE_DIR),2_floorplan)
+$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/floorplan.stamp
+	$(call timed,$(call slice_openroad,2_1_floorplan,floorplan),$(SLICE_DIR),2_1_floorplan)
 
-$(SLICE_DIR)/shift_sdc.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
+$(SLICE_DIR)/shift_sdc.stamp: $(SLICE_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SHIFT_SDC) flow/pqd_slice/check_sdc.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/reports/shift_sdc.txt: $(SLICE_DIR)/shift_sdc.stamp
@@ -90,29 +90,29 @@ $(SLICE_DIR)/reports/shift_sdc.txt: $(SLICE_DIR)/shift_sdc.stamp
 	$(call timed,MODE_SDC=$(SLICE_SHIFT_SDC) $(call slice_openroad,check_shift_sdc,check_sdc),$(SLICE_DIR),check_shift_sdc)
 	@echo "$(SLICE_SHIFT_SDC) matches the design" > $@
 
-$(SLICE_DIR)/pdn.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
+$(SLICE_DIR)/pdn.stamp: $(SLICE_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) flow/pqd_slice/pdn.tcl,$(TOOL_VERSIONS))
 
-$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/pdn.stamp
-	$(call timed,$(call slice_openroad,3_pdn,pdn),$(SLICE_DIR),3_pdn)
+$(SLICE_DIR)/2_2_pdn.odb: $(SLICE_DIR)/pdn.stamp
+	$(call timed,$(call slice_openroad,2_2_pdn,pdn),$(SLICE_DIR),2_2_pdn)
 
-$(SLICE_DIR)/global.stamp: $(SLICE_DIR)/3_pdn.odb FORCE
+$(SLICE_DIR)/global.stamp: $(SLICE_DIR)/2_2_pdn.odb FORCE
 	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/global_place.tcl,$(TOOL_VERSIONS))
 
-$(SLICE_DIR)/4_1_global.odb: $(SLICE_DIR)/global.stamp
-	$(call timed,$(call slice_openroad,4_1_global,global_place),$(SLICE_DIR),4_1_global)
+$(SLICE_DIR)/3_2_place_gp.odb: $(SLICE_DIR)/global.stamp
+	$(call timed,$(call slice_openroad,3_2_place_gp,global_place),$(SLICE_DIR),3_2_place_gp)
 
-$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/4_1_global.odb FORCE
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/3_2_place_gp.odb FORCE
 	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/place.tcl,$(TOOL_VERSIONS))
 
-$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/place.stamp
-	$(call timed,$(call slice_openroad,4_place,place),$(SLICE_DIR),4_place)
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.stamp
+	$(call timed,$(call slice_openroad,3_place,place),$(SLICE_DIR),3_place)
 
-$(SLICE_DIR)/report.stamp: $(SLICE_DIR)/4_place.odb FORCE
+$(SLICE_DIR)/report.stamp: $(SLICE_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/report.tcl,$(TOOL_VERSIONS))
 
-$(SLICE_DIR)/reports/4_place.summary.txt: $(SLICE_DIR)/report.stamp
-	$(call timed,STAGE=4_place $(call slice_openroad,4_place_report,report),$(SLICE_DIR),4_place_report)
+$(SLICE_DIR)/reports/3_place.summary.txt: $(SLICE_DIR)/report.stamp
+	$(call timed,STAGE=3_place $(call slice_openroad,3_place_report,report),$(SLICE_DIR),3_place_report)
 
 # slice views for the top
 # Each timing view is written in a session with its corner alone, from an SDC
@@ -120,7 +120,7 @@ $(SLICE_DIR)/reports/4_place.summary.txt: $(SLICE_DIR)/report.stamp
 $(SLICE_DIR)/pqd_slice.views.sdc: $(SLICE_FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/pqd_slice.views.sdc FORCE
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/pqd_slice.views.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_PLATFORM) flow/pqd_slice/abstract.tcl flow/pqd_slice/timing_model.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/pqd_slice.lef: $(SLICE_DIR)/views.stamp
@@ -128,6 +128,7 @@ $(SLICE_DIR)/pqd_slice.lef: $(SLICE_DIR)/views.stamp
 
 corner_ss := slow
 corner_ff := fast
+corner_tt := typical
 
 $(SLICE_DIR)/pqd_slice_%.lib: $(SLICE_DIR)/views.stamp
 	$(call timed,CORNERS=$(corner_$*) $(call slice_openroad,timing_model_$*,timing_model),$(SLICE_DIR),timing_model_$*)
@@ -136,9 +137,20 @@ $(SLICE_DIR)/pqd_slice_%.lib: $(SLICE_DIR)/views.stamp
 # The slice flow through global placement, which stops on a constraint that
 # names nothing, an unconstrained endpoint, an illegal macro or a supply pin
 # left unconnected.
-ci: ci-slice
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
-ci-slice: $(SLICE_DIR)/4_1_global.odb $(SLICE_DIR)/reports/shift_sdc.txt
+# four-state reset check on the RTL
+xcheck:
+	FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh
+
+ci-slice: $(SLICE_DIR)/3_2_place_gp.odb $(SLICE_DIR)/reports/shift_sdc.txt
+
+# floorplan and scan targets on the legalized slice
+# Global placement leaves cells a few nanometres over the bank keep-outs,
+# which only legalization clears, so the check reads the placed database.
+check-floorplan: $(SLICE_DIR)/3_place.odb
+	SETTINGS=$(SLICE_SETTINGS) DB=$< $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 clean-slice:
 	rm -rf $(SLICE_DIR)

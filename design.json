@@ -61,7 +61,9 @@
       "+test=tap_reset",
       "+test=resets",
       "+test=bist",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=decode +seed=2",
+      "+test=decode +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

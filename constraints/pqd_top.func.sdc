@@ -56,7 +56,7 @@ set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 # rst_n is asynchronous and enters only the first stage of the reset synchronizer. It arrives
 # at time zero, and the bound of one core period, clock latency aside, keeps its wire short
 set reset_first_stage [get_cells u_reset_sync/first_stage*]
-set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stage
 # no hold check on the asynchronous reset input
 set_false_path -hold -from [get_ports rst_n] -to $reset_first_stage

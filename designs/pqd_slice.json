@@ -49,7 +49,9 @@
       "+test=tap_reset",
       "+test=resets",
       "+test=bist",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=decode +seed=2",
+      "+test=decode +seed=3"
     ],
     "instance": "dut.u_slice_0"
   },

@@ -1,5 +1,3 @@
-# usage: tclsh liberty_without_power.tcl INPUT OUTPUT
-
 lassign $argv input output
 
 set source [open $input r]

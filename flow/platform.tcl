@@ -16,7 +16,7 @@ read_lef $::env(BANK_LEF)
 # The bank has a typical view only, which stands in at both corners.
 proc corner_libs {corner} {
   global lib_dir
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS typical TT fast FF} $corner]
   set libs {}
   foreach flavour {LVT RVT SLVT} {
     lappend libs \

@@ -121,4 +121,10 @@ foreach lib [concat $logic_libs $cell_libs] {
 tee -q -o $out_dir/synth_check.txt check
 tee -q -o $out_dir/synth_cells.txt stat {*}$stat_args
 
+# A black box is written with no parameters, since its hardened view has none.
+# slang hands the block's parameter and its generate indices to the cell.
+foreach module [split [string trim $::env(BLACKBOXES)]] {
+  setparam -unset LANES -unset b -unset k t:$module
+}
+
 write_verilog -noexpr -noattr -nohex -nodec $out_dir/1_synth.v

@@ -80,23 +80,19 @@ module pqd_config_decoder (
     payload_taken = 1'b0;
     complete = 1'b0;
     malformed = 1'b0;
-    push = 8'h00;
     if (beat_valid) begin
       case (state)
         IDLE: begin
           if (is_header && header_ok) begin
             accept_header = 1'b1;
             state_next = PAYLOAD;
-          end else if (record_ok) begin
-            push = keep_ones;
-          end else begin
+          end else if (!record_ok) begin
             malformed = 1'b1;
           end
         end
         PAYLOAD: begin
           if (payload_ok) begin
             payload_taken = 1'b1;
-            push = mask;
             if (last_word) begin
               complete = 1'b1;
               state_next = IDLE;
@@ -117,6 +113,19 @@ module pqd_config_decoder (
     end
     if (malformed && !beat_last) begin
       state_next = DROP;
+    end
+  end
+
+  // lane pushes
+  // The pushes are decoded apart from the header checks, which they don't
+  // depend on, so that synthesis keeps the long header path off them.
+  always_comb begin
+    push = 8'h00;
+    if (beat_valid && state == IDLE && record_ok) begin
+      push = keep_ones;
+    end
+    if (beat_valid && state == PAYLOAD && payload_ok) begin
+      push = mask;
     end
   end
 

@@ -192,6 +192,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
     if {$next eq "NULL"} {
+      foreach out [$net getBTerms] {
+        if {[$out getName] eq "scan_out\[$chain\]"} {
+          set ended 1
+        }
+      }
+      if {$ended} {
+        break
+      }
+
       # repair buffers and inverters on the chain are passed through
       foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]

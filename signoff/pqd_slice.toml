@@ -27,3 +27,21 @@ reason = "scan flops are swapped in and chains stitched after global placement"
 
 [power]
 workload = "test=workload"
+
+# The slice's own budget gives each port 60% of the period outside, so that
+# the top's wire and register on the other side fit in the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3

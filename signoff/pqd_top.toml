@@ -1,4 +1,4 @@
-include = "signoff/pqd_top.limits.toml"
+include = ["signoff/pqd_top.limits.toml", "flow/pqd_top/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -33,3 +33,22 @@ reason = "scan flops are swapped in and chains stitched after global placement"
 
 [power]
 workload = "test=workload"
+
+# Scan ports in mode func are static, so they get a tight budget of their
+# own; in mode shift every port has 40% of the 5 ns period outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0889]
+output_ns = [0.0, 0.0889]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.6

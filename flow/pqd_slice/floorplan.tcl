@@ -67,10 +67,21 @@ foreach entry $banks {
 }
 set bank_width [expr {[[[lindex $banks 0 1] getMaster] getWidth] / double($dbu)}]
 
-# macro legality
+# bank keep-out
+# A hard blockage over each bank and its halo keeps global placement, and not
+# only the cut rows, clear of the bank pins.
+set halo [expr {round($bank_halo * $dbu)}]
 set die [$block getDieArea]
-set grid [$db getTech]
-set grid [expr {[$grid hasManufacturingGrid] ? [$grid getManufacturingGrid] : 1}]
+foreach entry $banks {
+  set box [[lindex $entry 1] getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$die xMin])}] [expr {max([$box yMin] - $halo, [$die yMin])}] \
+    [expr {min([$box xMax] + $halo, [$die xMax])}] [expr {min([$box yMax] + $halo, [$die yMax])}]
+}
+
+# macro legality
+set tech [$db getTech]
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -162,4 +173,4 @@ if {[llength $unplaced]} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $bank_halo -halo_width_y $bank_halo
 
-write_db $::env(OUT_DIR)/2_floorplan.odb
+write_db $::env(OUT_DIR)/2_1_floorplan.odb

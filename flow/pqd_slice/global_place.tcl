@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source $::env(SETTINGS)
 
-read_db $::env(IN_DIR)/3_pdn.odb
+read_db $::env(IN_DIR)/2_2_pdn.odb
 prepare_design
+set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $::env(FUNC_SDC)
 
 set db [ord::get_db]
@@ -36,6 +37,7 @@ foreach inst $flops {
 }
 puts "scan flops: [llength $flops]"
 connect_supplies
+write_db $::env(OUT_DIR)/3_1_scan.odb
 
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven
@@ -136,4 +138,4 @@ if {[regexp {Warning|unconstrained|unclocked|loop} $setup_report]} {
   utl::error FLW 7 "check_setup is not clean"
 }
 
-write_db $::env(OUT_DIR)/4_1_global.odb
+write_db $::env(OUT_DIR)/3_2_place_gp.odb

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source $::env(SETTINGS)
 
-read_db $::env(IN_DIR)/2_floorplan.odb
+read_db $::env(IN_DIR)/2_1_floorplan.odb
 connect_supplies
 
 # core grid
@@ -31,4 +31,4 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-write_db $::env(OUT_DIR)/3_pdn.odb
+write_db $::env(OUT_DIR)/2_2_pdn.odb

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source $::env(SETTINGS)
 
-read_db $::env(IN_DIR)/4_1_global.odb
+read_db $::env(IN_DIR)/3_2_place_gp.odb
 prepare_design
+set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $::env(FUNC_SDC)
 
 estimate_parasitics -placement
@@ -26,4 +27,4 @@ connect_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $::env(OUT_DIR)/4_place.odb
+write_db $::env(OUT_DIR)/3_place.odb

@@ -58,5 +58,5 @@ close $file
 
 # picture
 # Cells are coloured by module, with the supply grid hidden.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Misc/Module view} true} $reports/$stage.png

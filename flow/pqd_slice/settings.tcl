@@ -13,6 +13,12 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# routing layers
+# M1 carries the cell pins and rails, so signals and the clock route on M2 to
+# M6. Nothing of the slice goes above M6, where the top's M7 straps land.
+set signal_layers M2-M6
+set clock_layers M2-M6
+
 # banks
 set bank_master fakeram_256x64
 set bank_halo 2.0

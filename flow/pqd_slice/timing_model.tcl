@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 
-set view [dict get {slow ss fast ff} $::env(CORNERS)]
+set view [dict get {slow ss typical tt fast ff} $::env(CORNERS)]
 
-read_db $::env(IN_DIR)/4_place.odb
+read_db $::env(IN_DIR)/3_place.odb
 prepare_design
 read_constraints $::env(VIEWS_SDC)
 estimate_parasitics -placement

@@ -55,13 +55,11 @@ set slice_bottom [expr {round(($spine_top + $strip_bottom - $slice_height) / 2 /
 if {$slice_bottom - $spine_top < 1.0 || $strip_bottom - ($slice_bottom + $slice_height) < 1.0} {
   error "slices of $slice_height um do not fit between the spine and the north strip"
 }
-set slice_left {}
 foreach inst $slices {
-  set x [expr {$row_left + [llength $slice_left] * $pitch}]
+  set x [expr {$row_left + [lsearch $slices $inst] * $pitch}]
   $inst setOrient R0
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $slice_bottom]
   $inst setPlacementStatus FIRM
-  lappend slice_left $x
 }
 puts [format "slices: %.3f x %.3f um, pitch %.3f um, channel %.3f um, first at x %.3f, y %.3f" \
   $slice_width $slice_height $pitch $channel $row_left $slice_bottom]
@@ -87,11 +85,9 @@ proc slice_pin_x {inst pin} {
   return [expr {$left + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
 }
 
-# pins on the south and north edges are M5, on the west edge M4
+# pins on the south and north edges are M5, on the west edge M4, one to a track
 set m5_offset 0.012
 set m5_pitch 0.048
-set m4_offset 0.012
-set m4_pitch 0.048
 set used_south {}
 set used_north {}
 proc free_track {used_name x} {
@@ -159,7 +155,8 @@ set west_step [expr {($spine_top - 0.5 - $west_low) / ([llength $west_pins] - 1)
 foreach name $west_pins {
   set index [lsearch -exact $west_pins $name]
   set y [expr {$west_low + $index * $west_step}]
-  set y [expr {$m4_offset + round(($y - $m4_offset) / $m4_pitch) * $m4_pitch}]
+  # on an M4 track
+  set y [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
   place_edge_pin $name M4 0 $y
 }
 

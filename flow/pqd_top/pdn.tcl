@@ -13,7 +13,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails exist only in the spine and the north strip; the M7 straps drop onto them and cross the
 # slices, M8 and M9 spread the bumps' current over the whole die
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

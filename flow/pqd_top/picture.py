@@ -12,6 +12,7 @@ def main():
     def_file, png_file, *lef_files = sys.argv[1:]
 
     options = db.LoadLayoutOptions()
+    options.warn_level = 0
     config = options.lefdef_config
     # klayout resolves relative LEF paths against the DEF's folder
     config.lef_files = [os.path.abspath(path) for path in lef_files]

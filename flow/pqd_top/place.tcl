@@ -164,16 +164,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "chain $port: [llength $order] flops"
 }
 
-# port buffers and electrical repair
+# electrical repair
 # scan_en and scan_mode are constants in functional mode, and the resizer leaves a constant
-# net alone, so they are freed while ports are buffered and the 6,000 scan enable pins get a
-# tree; the fanout limit makes that a tree rather than a chain
+# net alone, so they are freed while it repairs and the 6,000 scan enable pins get a tree;
+# the fanout limit makes that a tree rather than a chain. The slice's view gives its pins no
+# slew limit, so the kit's 320 ps is set for the whole design: a long net into a slice pin
+# is then repaired like any other
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+}
+set_max_fanout 24 [current_design]
+set_max_transition 320 [current_design]
+
+# port buffers
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
-set_max_fanout 24 [current_design]
 buffer_ports -inputs -outputs
-repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
+repair_electrical
+
+# one tie cell near each load
 set ties {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -191,6 +203,11 @@ detailed_placement
 # wire of 32 ohm/um overstates, so repair and the reports take the global router's layers
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route
+estimate_parasitics -global_routing
+repair_electrical
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 set start [clock seconds]
 repair_timing -setup
