@@ -23,9 +23,10 @@ The ports, registers and every rule seen at them are in the interface manual
 Levels and units
 ----------------
 
-The sizes below are estimates. The first synthesis of each level counts
-them, and ``LANES`` stays at 32 unless that count forces otherwise. No
-logic is added to reach a size.
+The sizes below are estimates, and the first synthesis of each level
+counts them. The slice came to 23,145 cells with buffers, below the
+planned 26,000, so ``LANES`` stays at 32, the largest value allowed and the
+nearest to the estimate. No logic is added to reach a size.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +76,7 @@ logic is added to reach a size.
    * - slice
      - total
      - first synthesis
-     - to be filled from the first synthesis run
+     - 23,145 (run record *Slice placement at full size*)
    * - top
      - ``pqd_top``, ``pqd_lane_queue``
      - T1 capture (580 flops), eight lane queues of a head register and
@@ -105,7 +106,7 @@ logic is added to reach a size.
    * - top
      - total of its own
      - first synthesis
-     - to be filled from the first synthesis run
+     - 15,145 (run record *Top placement at full size*)
 
 Each SRAM, clock gate and synchronizer sits behind a wrapper
 (``pqd_bank``, ``pqd_clock_gate``, ``pqd_sync``). The testbench models the
@@ -875,8 +876,6 @@ Open points
 These figures are measured, not planned, and are recorded when their runs
 exist.
 
-* The cell count of each level, from its first synthesis run, fills the
-  rows of the units table.
 * The split of clock insertion between top and slice, and the skew, from
   the first clock tree of each level.
 * The worst static drop on each rail of each level, before and after

@@ -9,4 +9,13 @@ are estimates from its typical-only view.
 Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Area um2   Record
 =============  ================  =======  =======  ========  ========  =====  =========  ==============================
 ``pqd_slice``  placement         +92.5    0        +0.9                       2,949      ``pqd_slice_place.rst``
+``pqd_top``    placement         -172.8   -7,561                                         ``pqd_top_place.rst``, before
+``pqd_top``    placement         +1.7     0                                   2,444      ``pqd_top_place.rst``, after
 =============  ================  =======  =======  ========  ========  =====  =========  ==============================
+
+The rows with figures after the fix come from commit ``57ba397`` (``make
+slice-place slice-views top-place`` at four threads); the top's first row
+came from the RTL before that commit, with the decoder's pushes behind the
+header checks. Hold at the top and overflow and DRC at both levels are not
+measured yet, since neither level has a clock tree or routing. The top's
+area is its own synthesized cell area.

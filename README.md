@@ -9,7 +9,7 @@ round-to-nearest-even and saturation, an outlier patch and a programmable
 above a shared top (`pqd_top`) in ASAP7 at 1.125 GHz, and deliver 256 weights
 a cycle. March C- memory BIST on all 32 banks runs through an IEEE 1149.1 TAP.
 
-![top level after placement](runs/img/top_place.png)
+![top level after placement](runs/pqd_top_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size. Clock trees, routing, the power-grid analysis and the full
@@ -17,21 +17,23 @@ full size. Clock trees, routing, the power-grid analysis and the full
 
 ## Targets and results
 
-Figures come from commit `61cdeb2` (function) and the placement runs of
-runs/index.rst, whose records name their commit.
+All figures below come from commit `57ba397`: the function checks from
+`make ci` on a clean checkout, the placement figures from `make slice-place
+slice-views top-place` (runs/runs.rst and its records).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| weights a cycle, power-virus workload | at least 255 | 256 | `signoff --only bench`, pqd_top, run 003 |
-| record-to-tile latency | at most 11 cycles | 9 | same |
-| testbench, coverage, mutants | pass | pass at both levels | run 003 |
-| slice cells after synthesis | about 26,000 planned | 23,149 (LVT, buffers in) | run 001 |
-| slice setup at SS, placed | worst slack at least -44 ps | +92.5 ps | run 001 |
-| slice hold at FF, placed | not negative | +0.9 ps | run 001 |
-| slice utilization | 53% | 50.0% after placement | run 001 |
-| SLVT share | at most 32% | 0% (slice) | run 001 |
-| top setup at SS, placed on the slice views | worst slack at least -44 ps | see run 002 | run 002 |
-| channels between slices | at most 12 um | 10 um | floorplan |
+| weights a cycle, power-virus workload | at least 255 | 256 | `signoff --only bench`, pqd_top |
+| record-to-tile latency | at most 11 cycles | 9 | same run |
+| testbench, coverage, mutants | pass | pass at both levels | `signoff --only lock,design,bench,coverage,mutants` |
+| slice cells after synthesis | about 26,000 planned | 23,149 (LVT, buffers in) | runs/pqd_slice_place.rst |
+| slice setup at SS, placed | worst slack at least -44 ps | +92.5 ps | runs/pqd_slice_place.rst |
+| slice hold at FF, placed | not negative | +0.9 ps | runs/pqd_slice_place.rst |
+| slice utilization | 53% | 50.0% after placement | runs/pqd_slice_place.rst |
+| SLVT share | at most 32% | 0% (slice) | runs/pqd_slice_place.rst |
+| top setup at SS, placed on the slice views | worst slack at least -44 ps | +1.7 ps | runs/pqd_top_place.rst |
+| top cells of its own after synthesis | about 16,000 planned | 15,145 | runs/pqd_top_place.rst |
+| channels between slices | at most 12 um | 9.936 um | runs/pqd_top_place.rst |
 | skew, insertion delay | 100 ps, 595 ps | open: no clock tree yet | |
 | setup and hold, both modes, both corners, routed | met | open | |
 | static IR drop | slice 0.8%, top 1.6% | open | |
@@ -57,6 +59,14 @@ Open, with the reason for each:
   and first-element condition, and a bank chip enable forced high. Each
   needs a sharper test; the bench cannot inject a bank fault from the
   ports, so the compare bit needs another route.
+- The top's placement leaves 47 slew violations, eight of them at the
+  slices' `scan_en` pins, which the slice's placement-stage view loads with
+  3.1 pF; the slice needs a buffer tree on `scan_en` behind its pin.
+- The top's setup margin of 1.7 ps leaves nothing for clock skew; the
+  decoder's header checks are the next path to shorten.
+- The top's IR analysis must count the slices' own power and the banks'
+  0.9 mW each; the locked top limits carry no power entry of their own, so
+  the IR record will show the sum.
 - The four-state check at RTL cannot see a valid bit behind a gated clock
   (Icarus takes a change from 0 to X as an edge); it must run on the final
   netlist as well.
