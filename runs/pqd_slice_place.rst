@@ -3,7 +3,9 @@ Slice placement at full size
 
 The first full-size run of ``pqd_slice`` went from the RTL through
 synthesis, floorplan, power grid, scan insertion, global placement, timing
-repair and detailed placement (``make slice-place slice-views``). Timing is
+repair and detailed placement (``make slice-place slice-views``). The figures below were made again at
+commit ``57ba397`` and did not change; synthesis counts 23,145 cells and
+the four banks. Timing is
 read at SS in mode ``func``, with scan flops and clock gates in place, 5%
 OCV, the 10% bank derate and 25 ps of setup uncertainty, and with ideal
 clocks, since no tree is built yet. Every figure through a bank rests on the

@@ -44,6 +44,9 @@ Setup WNS at SS (ps)               -172.8          +1.7
 Setup TNS at SS (ps)               -7,561          0
 =================================  ==============  ==============
 
+The top's own logic synthesized to 15,145 cells (2,444 um2) at commit
+``57ba397``, whose run gives the figures after the fix.
+
 The floorplan places the slices at a pitch of 63.936 um, which leaves
 channels of 9.936 um, under the specification's 12 um. Every tile pin lies
 directly above its slice pin. The power grid connects both nets, and each

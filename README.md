@@ -26,7 +26,7 @@ slice-views top-place` (runs/runs.rst and its records).
 | weights a cycle, power-virus workload | at least 255 | 256 | `signoff --only bench`, pqd_top |
 | record-to-tile latency | at most 11 cycles | 9 | same run |
 | testbench, coverage, mutants | pass | pass at both levels | `signoff --only lock,design,bench,coverage,mutants` |
-| slice cells after synthesis | about 26,000 planned | 23,149 (LVT, buffers in) | runs/pqd_slice_place.rst |
+| slice cells after synthesis | about 26,000 planned | 23,145 and 4 banks (LVT, buffers in) | runs/pqd_slice_place.rst |
 | slice setup at SS, placed | worst slack at least -44 ps | +92.5 ps | runs/pqd_slice_place.rst |
 | slice hold at FF, placed | not negative | +0.9 ps | runs/pqd_slice_place.rst |
 | slice utilization | 53% | 50.0% after placement | runs/pqd_slice_place.rst |
