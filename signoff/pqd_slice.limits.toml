@@ -24,3 +24,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0                # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"        # outline at the 53% utilization of the requirements: 54 x 216 um, recorded at RTL freeze
+max = 11664

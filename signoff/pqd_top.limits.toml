@@ -95,3 +95,7 @@ min = 255
 [[goal]]
 figure = "bench_latency_cycles"      # FIGURE latency_cycles, record to tile without contention
 max = 11
+
+[[goal]]
+figure = "die_area_um2"        # eight 54 x 216 um slices in a row with channels of at most 12 um, spine and north strip: 522 x 250 um
+max = 130500
