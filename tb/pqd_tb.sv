@@ -148,14 +148,12 @@ module pqd_tb;
       return total;
     endfunction
 
-    // E4M3 scaling, patch and layout of one record
-    function logic [255:0] decode_tile(int slice, logic [63:0] record, output bit known);
-      logic [7:0] weight [32];
+    // E4M3 scaling and patch of one record, before the layout
+    function logic [255:0] group_weights(int slice, logic [63:0] record, output bit known);
+      logic [255:0] weights;
       logic [7:0] scale;
       logic [7:0] index;
       logic [7:0] element;
-      logic [255:0] tile;
-      int layout;
       known = 1'b1;
       scale = record[39:32];
       for (int i = 0; i < 32; i++) begin
@@ -163,15 +161,38 @@ module pqd_tb;
         element = codebook[slice][i/8][index][8*(i%8) +: 8];
         if (!codebook_known[slice][i/8][index])
           known = 1'b0;
-        weight[i] = product[{element, scale}];
+        weights[8*i +: 8] = product[{element, scale}];
       end
       if (record[53])
-        weight[record[44:40]] = record[52:45];
+        weights[8*int'(record[44:40]) +: 8] = record[52:45];
+      return weights;
+    endfunction
+
+    function logic [255:0] decode_tile(int slice, logic [63:0] record, output bit known);
+      logic [255:0] weights;
+      logic [255:0] tile;
+      int layout;
+      weights = group_weights(slice, record, known);
       layout = int'(record[55:54]);
       if (!layout_known[slice][layout])
         known = 1'b0;
       for (int j = 0; j < 32; j++)
-        tile[8*j +: 8] = weight[layout_sel[slice][layout][j]];
+        tile[8*j +: 8] = weights[8*int'(layout_sel[slice][layout][j]) +: 8];
+      return tile;
+    endfunction
+
+    // a word held on an idle lane in scan mode, on the codewords that the last record read
+    // The layout table loads on every edge as well, with the 40-bit field that a record and a
+    // layout word share from S2 to S5 (record bits 39:24 above bits 55:32). Every layout word
+    // is then that field, so select j is its five bits at 5(j mod 8).
+    function logic [255:0] scan_tile(int slice, logic [63:0] read_record, logic [63:0] word, output bit known);
+      logic [255:0] weights;
+      logic [255:0] tile;
+      logic [39:0] field;
+      weights = group_weights(slice, {word[63:32], read_record[31:0]}, known);
+      field = {word[39:24], word[55:32]};
+      for (int j = 0; j < 32; j++)
+        tile[8*j +: 8] = weights[8*int'(field[5*(j%8) +: 5]) +: 8];
       return tile;
     endfunction
 
@@ -523,49 +544,7 @@ module pqd_tb;
   endclass
 
   // ports
-  logic clk;
-  logic rst_n;
-  logic [511:0] s_axis_tdata;
-  logic [63:0] s_axis_tkeep;
-  logic s_axis_tvalid;
-  logic s_axis_tready;
-  logic s_axis_tlast;
-  logic [1:0] s_axis_tuser;
-  logic [2047:0] tile_data;
-  logic [7:0] tile_valid;
-  logic [7:0] tile_credit;
-  logic tck;
-  logic tms;
-  logic tdi;
-  logic tdo;
-  logic trst_n;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
-  logic scan_en;
-  logic scan_mode;
-
-  pqd_top dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tkeep  (s_axis_tkeep),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .tile_data     (tile_data),
-    .tile_valid    (tile_valid),
-    .tile_credit   (tile_credit),
-    .tck           (tck),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .trst_n        (trst_n),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode)
-  );
+  `include "tb/pqd_top_ports.svh"
 
   // run control
   string test_name;
@@ -619,6 +598,8 @@ module pqd_tb;
   beat_t current_beat;
   bit presenting;
   bit free_inputs;
+  bit idle_hold;
+  logic [511:0] idle_data;
   bit credits_in_reset;
   longint beats_queued;
   longint beats_done;
@@ -830,7 +811,7 @@ module pqd_tb;
     end
     if (!presenting) begin
       s_axis_tvalid = free_inputs ? 1'($urandom) : 1'b0;
-      s_axis_tdata = random512();
+      s_axis_tdata = idle_hold ? idle_data : random512();
       s_axis_tkeep = random64();
       s_axis_tuser = 2'($urandom);
       s_axis_tlast = 1'($urandom);
@@ -1322,6 +1303,88 @@ module pqd_tb;
     expect_ready = 1'b0;
   endtask
 
+  // scan mode with an idle stream
+  // scan_mode holds every clock gate open, so each stage register loads on every edge
+  // whatever its enable. Words held on the idle lanes then reach tile_data with tile_valid
+  // low, while the S3 registers keep the codewords of the last record, since no bank is
+  // enabled outside a record's S2 slot, a codebook write or a BIST access.
+  task automatic check_scan_tiles(input logic [63:0] read_record [SLICES], input logic [63:0] word [SLICES]);
+    for (int k = 0; k < SLICES; k++) begin
+      logic [255:0] expected;
+      logic [255:0] got;
+      logic [39:0] field;
+      bit known;
+      expected = model.scan_tile(k, read_record[k], word[k], known);
+      got = tile_data[256*k +: 256];
+      if (!known)
+        fail($sformatf("bench: slice %0d reads a codeword that was never loaded", k));
+      if (tile_valid[k] !== 1'b0)
+        fail($sformatf("slice %0d: tile_valid %b in scan mode with the stream idle", k, tile_valid[k]));
+      if (got === expected)
+        continue;
+      field = {word[k][39:24], word[k][55:32]};
+      for (int j = 0; j < 32; j++) begin
+        int source;
+        int bank;
+        logic [63:0] bank_read;
+        logic [255:0] if_read;
+        bit unused;
+        if (got[8*j +: 8] === expected[8*j +: 8])
+          continue;
+        source = int'(field[5*(j%8) +: 5]);
+        bank = source / 8;
+        bank_read = read_record[k];
+        bank_read[8*bank +: 8] = word[k][8*bank +: 8];
+        if_read = model.scan_tile(k, bank_read, word[k], unused);
+        if (got[8*j +: 8] === if_read[8*j +: 8])
+          fail($sformatf("slice %0d: in scan mode byte %0d reads %h, weight %0d of codeword %0d, so bank %0d was enabled on an idle cycle (expected %h from codeword %0d)",
+                         k, j, got[8*j +: 8], source, word[k][8*bank +: 8], bank, expected[8*j +: 8], read_record[k][8*bank +: 8]));
+        else
+          fail($sformatf("slice %0d: in scan mode byte %0d reads %h, expected %h: weight %0d did not load every stage register with its clock gate held open",
+                         k, j, got[8*j +: 8], expected[8*j +: 8], source));
+        break;
+      end
+    end
+  endtask
+
+  task automatic scan_mode_words(input int rounds, input int words);
+    logic [63:0] read_record [SLICES];
+    logic [63:0] word [SLICES];
+    for (int round = 0; round < rounds; round++) begin
+      stim.set_lanes_random();
+      read_record = stim.lane_record;
+      send_lane_records(1'b0);
+      drain(100);
+
+      scan_mode = 1'b1;
+      for (int n = 0; n < words; n++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          word[k] = random_record();
+          for (int b = 0; b < 4; b++)
+            if (word[k][8*b +: 8] == read_record[k][8*b +: 8])
+              word[k][8*b] = ~word[k][8*b];
+          idle_data[64*k +: 64] = word[k];
+        end
+        idle_hold = 1'b1;
+        wait_cycles(16);
+        check_scan_tiles(read_record, word);
+        wait_cycles(1);
+        check_scan_tiles(read_record, word);
+      end
+      scan_mode = 1'b0;
+      idle_hold = 1'b0;
+
+      // the layout table took the held words, so every layout is loaded again
+      for (int layout = 0; layout < 4; layout++) begin
+        stim.fill_layout(layout + round);
+        send_config(2, 8'hFF, layout, 0, 4);
+      end
+    end
+    verify_layout(0, 4);
+    verify_layout(3, 4);
+    drain(100);
+  endtask
+
   task automatic test_decode();
     logic [63:0] special [4];
     logic [7:0] scales [16];
@@ -1435,6 +1498,7 @@ module pqd_tb;
 
     drain(500);
     check_status_exact();
+    scan_mode_words(3, 12);
   endtask
 
   task automatic test_workload();
@@ -2282,8 +2346,6 @@ module pqd_tb;
   endtask
 
   initial begin
-    clk = 1'b0;
-    tck = 1'b0;
     rst_n = 1'b0;
     trst_n = 1'b0;
     tms = 1'b1;
@@ -2314,6 +2376,8 @@ module pqd_tb;
     gap_percent = 0;
     presenting = 1'b0;
     free_inputs = 1'b0;
+    idle_hold = 1'b0;
+    idle_data = '0;
     credits_in_reset = 1'b0;
     beats_queued = 0;
     beats_done = 0;

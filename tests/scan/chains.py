@@ -258,6 +258,7 @@ class Design:
         module = self.modules[module_name]
         drivers = self.driver_map(module)
         flops = []
+        cells = []
         segments = []
         length = 0
         inversions = 0
@@ -288,6 +289,8 @@ class Design:
                 if not (isinstance(pin, tuple) and pin[0] == self.scan_out):
                     raise NetlistError(f"{module_name} chain {index} leaves {name} on {net_name(pin)}")
                 inner = self.chain(master, pin[1])
+                for path, parity in inner["cells"]:
+                    cells.append(((name,) + path, inversions + parity))
                 length += inner["length"]
                 inversions += inner["inversions"]
                 segments.append((name, pin[1]))
@@ -297,6 +300,7 @@ class Design:
                 flops.append(name)
                 length += 1
                 inversions += pin == "QN"
+                cells.append(((name,), inversions))
                 net = self.single(module_name, name, "SI")
             elif BUFFER.match(master) and pin == "Y":
                 net = self.single(module_name, name, "A")
@@ -305,7 +309,8 @@ class Design:
                 net = self.single(module_name, name, "A")
             else:
                 raise NetlistError(f"{module_name} chain {index} passes {master} {name} pin {pin}, after {length} flops")
-        trace = {"start": start, "length": length, "inversions": inversions, "flops": flops, "segments": segments}
+        trace = {"start": start, "length": length, "inversions": inversions, "flops": flops, "cells": cells,
+                 "segments": segments}
         self.traces[key] = trace
         return trace
 
@@ -314,6 +319,39 @@ class Design:
         if not nets:
             raise NetlistError(f"{module_name}: {instance} has nothing on pin {pin}")
         return nets[0]
+
+
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return f"\\{name} "
+
+
+# Flop p of a chain, counted from scan_out, is read at its D pin before the
+# capture edge. Its parity is the number of inversions, its own QN included,
+# on the way to scan_out, so that the unloaded bit is D xor parity.
+def write_capture(path, chain_count, traces, sources):
+    longest = max([len(trace["cells"]) for trace in traces.values()] + [1])
+    lines = [
+        f"// written by tests/scan/chains.py from {' and '.join(sources)}",
+        f"localparam int CAPTURE_FLOPS = {longest};",
+        f"logic [CAPTURE_FLOPS-1:0] capture_value [{max(chain_count, 1)}];",
+        f"logic [CAPTURE_FLOPS-1:0] capture_parity [{max(chain_count, 1)}];",
+        "",
+        "task automatic capture_sample();",
+    ]
+    for index, trace in sorted(traces.items()):
+        for position, (cell, _) in enumerate(trace["cells"]):
+            reference = ".".join(["dut"] + [verilog_name(part) for part in cell] + ["D"])
+            lines.append(f"  capture_value[{index}][{position}] = {reference};")
+    lines += ["endtask", "", "task automatic capture_parities();"]
+    for index, trace in sorted(traces.items()):
+        bits = "".join(str(parity % 2) for _, parity in reversed(trace["cells"]))
+        if bits:
+            lines.append(f"  capture_parity[{index}] = {len(bits)}'b{bits};")
+    lines += ["endtask", ""]
+    with open(path, "w") as out:
+        out.write("\n".join(lines))
 
 
 def scan_flops(module):
@@ -328,7 +366,9 @@ def main():
     parser.add_argument("--top-module", default="pqd_top")
     parser.add_argument("--slice-module", default="pqd_slice")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--capture", required=True)
     args = parser.parse_args()
+    sources = (args.top, args.slice)
 
     errors = []
     modules = {}
@@ -347,10 +387,12 @@ def main():
         print(f"chains: {error}")
         with open(args.out, "w") as out:
             out.write("")
+        write_capture(args.capture, 0, {}, sources)
         sys.exit(1)
 
     # top chains, with each slice chain traced once inside the slice
     expected = {}
+    traces = {}
     used_flops = {}
     used_segments = {}
     for index in range(chain_count):
@@ -362,6 +404,7 @@ def main():
             continue
         if trace["start"] != index:
             errors.append(f"scan_out[{index}] is fed from scan_in[{trace['start']}]")
+        traces[index] = trace
         for flop in trace["flops"]:
             used_flops[flop] = used_flops.get(flop, 0) + 1
         for segment in trace["segments"]:
@@ -405,6 +448,7 @@ def main():
         for index in range(chain_count):
             length, parity = expected[index]
             out.write(f"{index} {length} {parity}\n")
+    write_capture(args.capture, chain_count, traces, sources)
 
     for error in dict.fromkeys(errors):
         print(f"chains: {error}")

@@ -8,52 +8,13 @@ module pqd_scan_tb;
   localparam int CLK_HALF_PS = 2500;
   localparam int SEGMENT = 48;
   localparam int RANDOM_BITS = 64;
-  localparam int UNLOAD_BITS = 64;
+  localparam int CAPTURE_LEAD_PS = 100;
   localparam int MAX_CYCLES = 100_000;
 
-  logic          clk = 1'b0;
-  logic          rst_n;
-  logic [511:0]  s_axis_tdata;
-  logic [63:0]   s_axis_tkeep;
-  logic          s_axis_tvalid;
-  wire           s_axis_tready;
-  logic          s_axis_tlast;
-  logic [1:0]    s_axis_tuser;
-  wire  [2047:0] tile_data;
-  wire  [7:0]    tile_valid;
-  logic [7:0]    tile_credit;
-  logic          tck;
-  logic          tms;
-  logic          tdi;
-  wire           tdo;
-  logic          trst_n;
-  logic [39:0]   scan_in;
-  wire  [39:0]   scan_out;
-  logic          scan_en;
-  logic          scan_mode;
+  `include "tb/pqd_top_ports.svh"
 
-  pqd_top dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tkeep  (s_axis_tkeep),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .tile_data     (tile_data),
-    .tile_valid    (tile_valid),
-    .tile_credit   (tile_credit),
-    .tck           (tck),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .trst_n        (trst_n),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode)
-  );
+  // flops of every chain in order from scan_out, with their D pins and parities
+  `include "capture.svh"
 
   int          window;
   int          random_start;
@@ -128,10 +89,11 @@ module pqd_scan_tb;
       end
     end
     $fclose(file);
+    capture_parities();
 
     random_start = window + 2 * SEGMENT;
     capture_cycle = random_start + RANDOM_BITS + window;
-    cycles = capture_cycle + UNLOAD_BITS;
+    cycles = capture_cycle + window;
     if (cycles > MAX_CYCLES) begin
       $display("SCAN FAIL a window of %0d cycles needs more than %0d cycles", window, MAX_CYCLES);
       $finish;
@@ -145,7 +107,6 @@ module pqd_scan_tb;
     s_axis_tlast = 1'b0;
     s_axis_tuser = 2'b00;
     tile_credit = 8'h00;
-    tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
     trst_n = 1'b0;
@@ -165,6 +126,10 @@ module pqd_scan_tb;
         driven[cycle] = pattern(cycle);
         scan_in = driven[cycle];
         scan_en = cycle != capture_cycle;
+      end
+      if (cycle == capture_cycle) begin
+        #(CLK_HALF_PS - CAPTURE_LEAD_PS);
+        capture_sample();
       end
     end
     judge();
@@ -193,8 +158,10 @@ module pqd_scan_tb;
     int data_failed;
     int lengths_failed;
     int capture_failed;
+    int judged;
 
     failed = 0;
+    judged = 0;
     data_failed = 0;
     lengths_failed = 0;
     capture_failed = 0;
@@ -206,6 +173,8 @@ module pqd_scan_tb;
       int    first_mismatch;
       int    changed;
       int    unknown;
+      int    wrong;
+      int    first_wrong;
       string problem;
       string capture;
       string verdict;
@@ -217,6 +186,8 @@ module pqd_scan_tb;
       first_mismatch = -1;
       changed = 0;
       unknown = 0;
+      wrong = 0;
+      first_wrong = -1;
 
       // inversion from the level after the zeros, length from the walking one
       settled = sampled[window - 1][chain];
@@ -258,25 +229,47 @@ module pqd_scan_tb;
       end
 
       // capture
-      // The flops nearest scan_out are unloaded after one cycle with scan_en
-      // low, and at least one of them must differ from the flushed level.
+      // After one cycle with scan_en low the whole chain is unloaded. The flop
+      // at position p from scan_out comes out p cycles after the capture and must
+      // show what its D pin held before the capture edge, through the
+      // inversions between it and scan_out. A D pin that is unknown must
+      // unload unknown, so a flop that kept its flushed level still fails.
       capture = "capture not judged";
-      if (length > 0) begin
-        for (int cycle = capture_cycle; cycle < cycles; cycle++) begin
+      if (length > 0 && length == expected_length[chain]) begin
+        logic [CAPTURE_FLOPS-1:0] value_word;
+        logic [CAPTURE_FLOPS-1:0] parity_word;
+
+        value_word = capture_value[chain];
+        parity_word = capture_parity[chain];
+        for (int position = 0; position < length; position++) begin
           logic value;
+          logic expected;
 
           // Icarus 13 finds every bit of an array word unknown when the bit
           // index is a variable, so the bit is copied first.
-          value = sampled[cycle][chain];
+          value = sampled[capture_cycle + position][chain];
+          expected = value_word[position] ^ parity_word[position];
+          if (value !== expected) begin
+            wrong++;
+            if (first_wrong < 0) begin
+              first_wrong = position;
+            end
+          end
           if ($isunknown(value)) begin
             unknown++;
           end else if (value !== parity[0]) begin
             changed++;
           end
         end
-        capture = $sformatf("capture changed %0d of the last %0d, %0d unknown", changed, cycles - capture_cycle,
-                            unknown);
-        if (changed == 0) begin
+        judged += length;
+        capture = $sformatf("capture of %0d flops changed %0d, %0d unknown", length, changed, unknown);
+        if (wrong > 0) begin
+          capture_failed++;
+          if (problem == "") begin
+            problem = $sformatf("%0d flops captured other than their D pin, the first %0d from scan_out", wrong,
+                                first_wrong);
+          end
+        end else if (changed == 0) begin
           capture_failed++;
           if (problem == "") begin
             problem = "the capture cycle changed nothing";
@@ -289,15 +282,16 @@ module pqd_scan_tb;
         failed++;
         verdict = {"FAIL ", problem};
       end
-      $display("chain %2d  %-22s length %4d  %-13s  %-42s  %s", chain, chain_name(chain), length, inversion(parity),
+      $display("chain %2d  %-22s length %4d  %-13s  %-46s  %s", chain, chain_name(chain), length, inversion(parity),
                capture, verdict);
     end
 
     if (failed == 0) begin
-      $display("SCAN PASS %0d chains shift and capture, lengths as in the netlist", CHAINS);
+      $display("SCAN PASS %0d chains shift, lengths as in the netlist, and all %0d flops capture their D pins", CHAINS,
+               judged);
     end else begin
-      $display("SCAN FAIL %0d of %0d chains (%0d broken or corrupting, %0d not as in the netlist, %0d without capture)",
-               failed, CHAINS, data_failed, lengths_failed, capture_failed);
+      $display("SCAN FAIL %0d of %0d chains (%0d broken or corrupting, %0d not as in the netlist, %0d with a wrong capture), %0d flops judged at capture",
+               failed, CHAINS, data_failed, lengths_failed, capture_failed, judged);
     end
   endtask
 

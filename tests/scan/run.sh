@@ -39,7 +39,7 @@ stdcell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 platform_models=("$stdcell_dir"/asap7sc7p5t_*_RVT_*.v "$stdcell_dir/empty.v")
 bank_model=tb/models/fakeram_256x64.sv
 
-for file in tests/scan/pqd_scan_tb.sv tests/scan/flavours.py tests/scan/chains.py "$bank_model" \
+for file in tests/scan/pqd_scan_tb.sv tb/pqd_top_ports.svh tests/scan/flavours.py tests/scan/chains.py "$bank_model" \
     "$top_netlist" "$slice_netlist" "${platform_models[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
@@ -56,12 +56,13 @@ cells="$out_dir/cells.v"
 "$python" tests/scan/flavours.py "$cells" "${platform_models[@]}" || fail "cell models not written"
 
 # chains in the netlists
-# A chain that cannot be traced leaves length 0 in the expected file, and the
-# simulation still runs, so that both views of a fault are printed.
+# A chain that cannot be traced leaves length 0 in the expected file and no
+# flops in the capture list, and the simulation still runs, so that both views
+# of a fault are printed.
 expected="$out_dir/expected.txt"
 traced=pass
 "$python" tests/scan/chains.py --top "$top_netlist" --slice "$slice_netlist" --cells "$cells" \
-  --cells "$bank_model" --out "$expected" | tee "$out_dir/chains.log" || traced=fail
+  --cells "$bank_model" --out "$expected" --capture "$out_dir/capture.svh" | tee "$out_dir/chains.log" || traced=fail
 longest=$(awk 'BEGIN { longest = 0 } $2 > longest { longest = $2 } END { print longest }' "$expected")
 [ "$longest" -gt 0 ] || fail "no chain traced in the netlists"
 if [ -z "$window" ]; then
@@ -71,7 +72,7 @@ fi
 # compile
 # Icarus reports the models' edge-sensitive ifnone paths as unsupported.
 # Specify blocks are not simulated, so those lines stay in the log.
-if ! iverilog -g2012 -o "$out_dir/scan.vvp" -s pqd_scan_tb tests/scan/pqd_scan_tb.sv "$bank_model" \
+if ! iverilog -g2012 -I "$out_dir" -o "$out_dir/scan.vvp" -s pqd_scan_tb tests/scan/pqd_scan_tb.sv "$bank_model" \
     "$top_netlist" "$slice_netlist" -l "$cells" >"$out_dir/compile.log" 2>&1; then
   grep -v 'sorry:' "$out_dir/compile.log" | head -n 40 >&2 || true
   fail "compilation failed, see $out_dir/compile.log"
