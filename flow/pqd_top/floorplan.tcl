@@ -73,9 +73,13 @@ foreach row [$block getRows] {
   }
 }
 
+# well taps
+# The top uses the slice's own tap master. The layout check of the top knows
+# tap cells only by the masters that the top places, so with any other master
+# every n-well inside the slices reads as untapped.
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L
 
 # slice pin centres, in um from the die origin
 proc slice_pin_x {inst pin} {
