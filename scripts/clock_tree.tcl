@@ -79,19 +79,6 @@ clock_note "latest $latest_name"
 # split between the levels
 # The top part ends at the first cell inside each slice on its clk net, and
 # the slice part runs from there to the slice's latest sink.
-proc connected {pin kind prefix} {
-  set found {}
-  set pins [$pin connected_pin_iterator]
-  while {[$pins has_next]} {
-    set other [$pins next]
-    if {[$other is_leaf] && [$other is_$kind] && [string match $prefix* [get_full_name $other]]} {
-      lappend found $other
-    }
-  }
-  $pins finish
-  return $found
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -189,6 +176,17 @@ if {![llength $top_port_registers]} {
 lassign [spread $top_port_registers $top_registers] worst worst_name count
 clock_figure "top port registers from mean" $worst $port_spread_limit
 clock_note "$count top port registers, farthest $worst_name"
+
+# The top's port delays count from the register that its SDC chose.
+set reference [get_pins -quiet $top_reference]
+if {![llength $reference]} {
+  stop "the top's reference pin $top_reference is not in the netlist"
+}
+set reference_arrival [expr {([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0}]
+set top_mean [mean [lmap name $top_registers {dict get $arrival $name}]]
+clock_figure "top mean arrival" $top_mean ""
+clock_figure "top port reference from mean" [expr {abs($reference_arrival - $top_mean)}] ""
+clock_note "top port delays count from $top_reference"
 
 set slice_worst 0.0
 foreach slice $slices {

@@ -66,7 +66,12 @@ echo "flat timing sessions  $((SECONDS - start)) s since the start"
 {
   echo "Flat timing of pqd_top with eight copies of pqd_slice"
   echo "netlists $TOP_NETLIST, $SLICE_NETLIST"
+  echo "parasitics at SS $TOP_SPEF_SS, $SLICE_SPEF_SS"
+  echo "parasitics at FF $TOP_SPEF_FF, $SLICE_SPEF_FF"
   for session in func_SS func_FF shift_SS shift_FF; do
+    if [ -s "$sessions/$session.parasitics.txt" ]; then
+      cat "$sessions/$session.parasitics.txt"
+    fi
     if [ -s "$sessions/$session.timing.txt" ]; then
       cat "$sessions/$session.timing.txt"
     else
