@@ -19,7 +19,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
-# Scan enable and scan mode are held low in functional operation.
+# mode func holds scan_en and scan_mode low, so every scan flop takes its
+# functional input and every clock gate follows its enable.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # port drivers and loads
@@ -48,12 +49,17 @@ set_output_delay {*}$outside -max $budget [get_ports {tile_data[*] tile_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {tile_data[*] tile_valid}]
 
 # reset and bist
+# rst_n is synchronized in the top and leaves a register beside the slice, so
+# it is a synchronous input in both modes and takes no exception.
 set_input_delay {*}$outside -max $budget [get_ports {rst_n bist_start}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n bist_start}]
 set_output_delay {*}$outside -max $budget [get_ports {bist_done bist_fail[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail[*]}]
 
 # scan
+# The scan ports keep the slice's budget although scan_en is held low. The
+# slice's timing views are written from this file, and the top times the
+# slice's scan pins in mode shift by them.
 set_input_delay {*}$outside -max $budget [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]

@@ -19,7 +19,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
-# Scan shift holds scan enable and scan mode high.
+# mode shift holds scan_en and scan_mode high, so every scan flop takes its
+# scan input and every clock gate is open.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 # port drivers and loads
@@ -48,6 +49,8 @@ set_output_delay {*}$outside -max $budget [get_ports {tile_data[*] tile_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {tile_data[*] tile_valid}]
 
 # reset and bist
+# rst_n is synchronized in the top and leaves a register beside the slice, so
+# it is a synchronous input in both modes and takes no exception.
 set_input_delay {*}$outside -max $budget [get_ports {rst_n bist_start}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n bist_start}]
 set_output_delay {*}$outside -max $budget [get_ports {bist_done bist_fail[*]}]

@@ -12,8 +12,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # test inputs
-# held low in functional mode, in the flow as in signoff: the scan enable tree of 6,000 pins is
-# timed in shift mode at 5 ns, and the placer's repair need not build it for the core period
+# mode func holds scan_en and scan_mode low, so every scan flop takes its functional input, every
+# clock gate follows its enable and rst_n passes the reset synchronizer. The scan enable tree of
+# 6,000 pins is timed in mode shift at 5 ns, so the flow's repair need not build it for the core period
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # port electrical
@@ -38,11 +39,16 @@ set_input_delay {*}$outside -max 355 [get_ports tile_credit*]
 set_input_delay {*}$outside -min 0 [get_ports tile_credit*]
 
 # scan ports
-# static in functional mode: a tenth of the period outside keeps them timed for the flow
-set_input_delay {*}$outside -max [expr {0.1 * $period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.1 * $period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Both bounds are 0 here. Setup is false in this mode (below), and a hold check does not depend on
+# the period, so this one is the same as in mode shift and the flow, which reads this file, repairs it.
+set_input_delay {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+# scan_in is static in mode func: with scan_en held low (case analysis above) no scan flop takes its
+# scan input, so setup from it is false here and is timed in mode shift
+set_false_path -setup -from [get_ports scan_in*]
+# scan_out is static in mode func: the tester samples it only while scan_en is high, which the case
+# analysis above excludes, so setup to it is false here and is timed in mode shift
+set_false_path -setup -to [get_ports scan_out*]
 
 # TAP pins
 # tdo leaves a falling-edge register and is sampled on the next rising edge of tck

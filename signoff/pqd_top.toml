@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/pqd_top/1_synth.v"
-odb = "build/pqd_top/6_eco.odb"
+odb = "build/pqd_top/6_final.odb"
 gds = "build/pqd_top/6_final.gds"
 
 [[mode]]
@@ -34,19 +34,14 @@ reason = "scan flops are swapped in and chains stitched after global placement"
 [power]
 workload = "test=workload"
 
-# Scan ports in mode func are static, so they get a tight budget of their
-# own; in mode shift every port has 40% of the 5 ns period outside.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.0889]
-output_ns = [0.0, 0.0889]
-
+# In mode shift every port but the TAP's has 60% of the 5 ns period outside.
+# Scan ports in mode func are static under scan_en held low, and carry no
+# setup budget there.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "*"
@@ -71,7 +66,7 @@ reason = "the core reset is asynchronous at the pin and enters only the reset sy
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in scan mode rst_n bypasses the synchronizer and the tester drives it as a synchronous reset"
+reason = "in scan mode rst_n bypasses the synchronizer, whose output is then unused, and the tester drives it as a synchronous reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -84,6 +79,13 @@ scheme = "qualified"
 from = ["u_status_snapshot.snapshot"]
 to = ["u_tap.dr_shift"]
 reason = "the counter snapshot is held from its request until the synchronized acknowledge, and the TAP captures it only then"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "mode func holds scan_en low, so no scan flop in a slice takes its scan input, and scan_in is timed in mode shift"
 
 [[crossing]]
 scheme = "other"
