@@ -17,7 +17,7 @@ TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2
 
 
 .PHONY: all ci ci-slice slice slice-synth slice-floorplan slice-pdn slice-global slice-place \
-  slice-cts slice-grt slice-route slice-final slice-report handoff xcheck-netlist signoff slice-views top-synth check-floorplan xcheck clean-slice FORCE
+  slice-cts slice-grt slice-route slice-eco slice-early-views slice-final slice-report handoff xcheck-netlist signoff slice-views top-synth check-floorplan xcheck clean-slice handoff-signoff FORCE
 .DELETE_ON_ERROR:
 
 all: slice-views
@@ -117,7 +117,7 @@ $(SLICE_DIR)/reports/3_place.summary.txt: $(SLICE_DIR)/report.stamp
 	$(call timed,STAGE=3_place $(call slice_openroad,3_place_report,report),$(SLICE_DIR),3_place_report)
 
 $(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/cts.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/clock_tree.tcl flow/pqd_slice/cts.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/cts.stamp
 	@mkdir -p $(SLICE_DIR)/reports
@@ -135,8 +135,14 @@ $(SLICE_DIR)/detail_route.stamp: $(SLICE_DIR)/5_1_grt.odb FORCE
 $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/detail_route.stamp
 	$(call timed,$(call slice_openroad,5_2_route,detail_route),$(SLICE_DIR),5_2_route)
 
-$(SLICE_DIR)/finish.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) flow/pqd_slice/finish.tcl,$(TOOL_VERSIONS))
+$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/eco_route.tcl flow/pqd_slice/eco.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/eco.stamp
+	$(call timed,$(call slice_openroad,5_3_eco,eco),$(SLICE_DIR),5_3_eco)
+
+$(SLICE_DIR)/finish.stamp: $(SLICE_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) flow/fill.tcl flow/pqd_slice/finish.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/finish.stamp
 	$(call timed,$(call slice_openroad,6_final,finish),$(SLICE_DIR),6_final)
@@ -168,6 +174,7 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
 slice-cts: $(SLICE_DIR)/4_cts.odb
 slice-grt: $(SLICE_DIR)/5_1_grt.odb
 slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-eco: $(SLICE_DIR)/5_3_eco.odb
 slice-final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
 
 # slice views for the top
@@ -180,7 +187,7 @@ SLICE_VIEW_STAGE ?= 6_final
 export VIEW_STAGE := $(SLICE_VIEW_STAGE)
 
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/pqd_slice.views.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SLICE_PLATFORM) flow/pqd_slice/abstract.tcl flow/pqd_slice/timing_model.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_PLATFORM) flow/clock_arrival.tcl flow/pqd_slice/abstract.tcl flow/pqd_slice/timing_model.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/pqd_slice.lef: $(SLICE_DIR)/views.stamp
 	$(call timed,$(call slice_openroad,abstract,abstract),$(SLICE_DIR),abstract)
@@ -191,6 +198,26 @@ corner_tt := typical
 
 $(SLICE_DIR)/pqd_slice_%.lib: $(SLICE_DIR)/views.stamp
 	$(call timed,CORNERS=$(corner_$*) $(call slice_openroad,timing_model_$*,timing_model),$(SLICE_DIR),timing_model_$*)
+
+# early views
+# The top's flow up to detailed routing reads views of the globally routed
+# slice, so that both levels can run side by side. The top's ECO stage and
+# sign-off read the final views above.
+SLICE_EARLY_STAGE := 5_1_grt
+SLICE_EARLY_DIR := $(SLICE_DIR)/early
+slice_view_openroad = $(SLICE_ENV) OUT_DIR=$(SLICE_EARLY_DIR) VIEW_STAGE=$(SLICE_EARLY_STAGE) $(OPENROAD) \
+  -no_init -no_splash -threads $(THREADS) -log $(SLICE_EARLY_DIR)/logs/$(1).log -exit flow/pqd_slice/$(2).tcl
+
+$(SLICE_EARLY_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_EARLY_STAGE).odb $(SLICE_DIR)/pqd_slice.views.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_PLATFORM) flow/clock_arrival.tcl flow/pqd_slice/abstract.tcl flow/pqd_slice/timing_model.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_EARLY_DIR)/pqd_slice.lef: $(SLICE_EARLY_DIR)/views.stamp
+	$(call timed,$(call slice_view_openroad,abstract,abstract),$(SLICE_EARLY_DIR),abstract)
+
+$(SLICE_EARLY_DIR)/pqd_slice_%.lib: $(SLICE_EARLY_DIR)/views.stamp
+	$(call timed,CORNERS=$(corner_$*) $(call slice_view_openroad,timing_model_$*,timing_model),$(SLICE_EARLY_DIR),timing_model_$*)
+
+slice-early-views: $(SLICE_EARLY_DIR)/pqd_slice.lef $(SLICE_EARLY_DIR)/pqd_slice_ss.lib $(SLICE_EARLY_DIR)/pqd_slice_ff.lib
 
 # pin order
 $(SLICE_DIR)/pqd_slice.pins.csv: $(SLICE_DIR)/6_final.odb flow/pin_order.tcl
@@ -208,22 +235,48 @@ TOP_HANDOFF = $(TOP_DIR)/6_final.gds $(TOP_DIR)/pqd_top.lef $(TOP_DIR)/6_final.v
   $(foreach view,ss tt ff,$(TOP_DIR)/pqd_top_$(view).lib)
 
 handoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/pqd_slice $(HANDOFF_DIR)/pqd_top
 	cp $(SLICE_HANDOFF) $(SLICE_DIR)/pqd_slice_*.spef $(HANDOFF_DIR)/pqd_slice/
-	cp $(TOP_HANDOFF) $(TOP_DIR)/pqd_top_*.spef $(HANDOFF_DIR)/pqd_top/
+	cp $(TOP_HANDOFF) $(TOP_DIR)/pqd_top_*.spef flow/pqd_top/bumps.toml $(HANDOFF_DIR)/pqd_top/
 	cd $(HANDOFF_DIR)/pqd_slice && mv 6_final.gds pqd_slice.gds && mv 6_final.v pqd_slice.v
 	cd $(HANDOFF_DIR)/pqd_top && mv 6_final.gds pqd_top.gds && mv 6_final.v pqd_top.v
+	python3 scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/manifest.rst
+
+# sign-off results in the hand-off
+# The power-virus activity that the IR analysis read and the static drop of
+# each rail, as tables and pictures, come from each level's full signoff run.
+outline_pqd_slice := 54 216
+outline_pqd_top := 522 250
+
+handoff-signoff: handoff
+	@for level in pqd_slice pqd_top; do \
+	  for file in activity/activity.tcl ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
+	    test -s build/signoff/$$level/$$file || { echo "handoff-signoff: no build/signoff/$$level/$$file; run signoff on $$level first"; exit 1; }; \
+	  done; \
+	done
+	for level in pqd_slice pqd_top; do \
+	  cp build/signoff/$$level/activity/activity.tcl $(HANDOFF_DIR)/$$level/$${level}_virus_activity.tcl || exit 1; \
+	  for rail in VDD VSS; do \
+	    cp build/signoff/$$level/ir/$$rail.voltage.csv $(HANDOFF_DIR)/$$level/$${level}_ir_$$rail.csv || exit 1; \
+	  done; \
+	done
+	python3 scripts/ir_map.py $(HANDOFF_DIR)/pqd_slice/pqd_slice_ir_VDD.csv VDD 0.7 $(outline_pqd_slice) $(HANDOFF_DIR)/pqd_slice/pqd_slice_ir_VDD.png
+	python3 scripts/ir_map.py $(HANDOFF_DIR)/pqd_slice/pqd_slice_ir_VSS.csv VSS 0.7 $(outline_pqd_slice) $(HANDOFF_DIR)/pqd_slice/pqd_slice_ir_VSS.png
+	python3 scripts/ir_map.py $(HANDOFF_DIR)/pqd_top/pqd_top_ir_VDD.csv VDD 0.7 $(outline_pqd_top) $(HANDOFF_DIR)/pqd_top/pqd_top_ir_VDD.png
+	python3 scripts/ir_map.py $(HANDOFF_DIR)/pqd_top/pqd_top_ir_VSS.csv VSS 0.7 $(outline_pqd_top) $(HANDOFF_DIR)/pqd_top/pqd_top_ir_VSS.png
+	python3 scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/manifest.rst
 
 # full sign-off
 # Both levels to GDS and their hand-off views, then signoff on each level in
 # full and the project's own checks on the final netlists. Every step runs,
 # and the target fails at the end if any of them failed.
-signoff: handoff $(TOP_DIR)/6_eco.odb
+signoff: handoff
 	@failed=""; \
 	for level in pqd_slice pqd_top; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \
 	done; \
-	for check in figures scan xcheck-netlist; do \
+	for check in figures scan xcheck-netlist handoff-signoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -303,6 +356,16 @@ figures:
 	  PORT_SPREAD_LIMIT_PS=$(PORT_SPREAD_LIMIT_PS) UTILIZATION_LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) \
 	  CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  scripts/figures.sh
+
+# unit pictures
+# The README's block picture and the slice run record's picture, drawn from
+# the final DEFs with each unit in a colour of its own.
+UNIT_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(BANK_LEF)
+.PHONY: unit-pictures
+unit-pictures:
+	python3 flow/unit_picture.py --slice-only --slice-def $(SLICE_DIR)/6_final.def --lef $(UNIT_LEFS) --out runs/pqd_slice_units.png
+	python3 flow/unit_picture.py --top-def $(TOP_DIR)/6_final.def --slice-def $(SLICE_DIR)/6_final.def \
+	  --lef $(UNIT_LEFS) $(SLICE_DIR)/pqd_slice.lef --out runs/pqd_top_units.png
 
 ci-slice: $(SLICE_DIR)/3_2_place_gp.odb $(SLICE_DIR)/reports/shift_sdc.txt
 

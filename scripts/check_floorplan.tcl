@@ -64,6 +64,8 @@ foreach inst [$block getInsts] {
 set banks [lsort -dictionary -index 0 $banks]
 verdict bank_count [expr {[llength $banks] == 4}] "[llength $banks] instances of $bank_master"
 
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bank_gap [expr {($bank_gap_rows + 1) * $row_height}]
 set expected_y [$die yMin]
 set stacked 1
 set details {}
@@ -72,14 +74,14 @@ foreach entry $banks {
   set box [$inst getBBox]
   set flush [expr {[$box xMax] == [$die xMax]}]
   set facing [expr {[$inst getOrient] eq "R0"}]
-  set in_order [expr {[$box yMin] == $expected_y}]
+  set in_order [expr {[$box yMin] >= $expected_y && [$box yMin] <= $expected_y + $bank_gap}]
   if {!($flush && $facing && $in_order)} {
     set stacked 0
     lappend details "[lindex $entry 0] at ([um [$box xMin]], [um [$box yMin]]) [$inst getOrient]"
   }
   set expected_y [$box yMax]
 }
-verdict bank_stack $stacked [expr {$stacked ? "flush east, stacked from the south, pins facing west" : [join $details "; "]}]
+verdict bank_stack $stacked [expr {$stacked ? "flush east, stacked from the south a row apart, pins facing west" : [join $details "; "]}]
 
 # keep-outs
 set halo [expr {round($bank_halo * $dbu)}]

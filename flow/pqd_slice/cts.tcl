@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. platform.tcl]
+source [file join [file dirname [info script]] .. clock_tree.tcl]
 source $::env(SETTINGS)
 
 read_db $::env(IN_DIR)/3_place.odb
@@ -6,93 +7,77 @@ prepare_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $::env(FUNC_SDC)
 
+set db [ord::get_db]
 set block [ord::get_db_block]
+set clock_net [[$block findBTerm $clock_pin] getNet]
 
-# banks off the tree
-set bank_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $bank_master} {
-    set iterm [$inst findITerm $bank_clock_pin]
-    lappend bank_pins $iterm
-    $iterm disconnect
-  }
-}
-
-# clock gates
+# clock gates to LVT
 # Synthesis maps the gates to RVT. Clock cells are LVT, so each gate takes
 # its LVT twin, which has the same footprint.
 foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|SL)$} $name -> size]} {
-    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [$db findMaster ${size}_ASAP7_75t_L]
   }
 }
 
-# clock tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
-  -sink_clustering_max_diameter $clock_sink_cluster_diameter -repair_clock_nets
+# gate level
+# Every register, bank and clock gate of the slice sits on the clock port's
+# net before the tree is built.
+set sinks [lmap iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+set gate_level [gate_level $sinks $clock_cluster_size $clock_cluster_band [lindex $clock_buffer_sizes end] clkbuf]
+puts "gate level: [llength $gate_level] drivers for [llength $sinks] sinks of the clock port"
 
-# banks back on the tree
-# The free tree is the clock port's net and every net behind tree buffers
-# alone, clock gates excluded. Each bank joins the free leaf net, one that
-# drives register clock pins, whose driver is nearest its clock pin.
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# distribution tree
+# The regional buffers meet at a centre buffer halfway up the slice, which
+# the root beside the clock pin feeds on one straight wire.
+set level $gate_level
+set depth 0
+foreach {size band master} $clock_levels {
+  set level [drive_clusters [clusters $level $size $band] $master clkbuf_level$depth]
+  puts "tree level $depth: [llength $level] buffers of $master"
+  if {$depth == 0} {
+    set regional [lmap point $level {[lindex $point 0] getInst}]
+  }
+  incr depth
 }
+lassign [center [$block getDieArea]] center_x center_y
+set level [drive_clusters [list [lmap point $level {list [lindex $point 0] $center_x $center_y}]] \
+  $clock_center_buffer clkbuf_center]
+lassign [center [[lindex [[$block findBTerm $clock_pin] getBPins] 0] getBBox]] pin_x pin_y
+set root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_root]
+place_at $root $pin_x [expr {$pin_y + 2 * [$block getDefUnits]}]
+[$root findITerm A] connect $clock_net
+set root_net [new_clock_net clknet_root]
+[$root findITerm Y] connect $root_net
+[lindex $level 0 0] connect $root_net
+if {[llength [$clock_net getITerms]] != 1} {
+  utl::error FLW 12 "the clock port's net drives [llength [$clock_net getITerms]] pins, not the root alone"
+}
+detailed_placement
+connect_supplies
 
-set leaves {}
-set pending [list [[$block findBTerm $clock_pin] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      lappend pending [[[$iterm getInst] findITerm Y] getNet]
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      incr sinks
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$sinks && $driver ne "NULL"} {
-    lappend leaves [list $net {*}[center [[$driver getInst] getBBox]]]
-  }
+# sizing
+# The lowest regional buffers are sized to meet at the gate level, and the
+# gates and cluster buffers to meet at the registers.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+estimate_parasitics -placement
+set target [size_level $regional {} $clock_buffer_sizes]
+puts "regional sizing: targets $target ps on placement estimates"
+set target [size_level [lmap point $gate_level {[lindex $point 0] getInst}] $clock_gate_sizes $clock_buffer_sizes]
+puts "gate level sizing: targets $target ps on placement estimates"
+
+# scan chains by clock cluster
+set crossings {0 0}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set crossings [lmap total $crossings count [reorder_scan_chain $chain SDFH* $synchronizer_first_stage] {
+    expr {$total + $count}
+  }]
 }
-# Each bank gets a leaf buffer of its own beside its clock pin, driven from
-# the net that feeds the nearest leaf buffer, so that it sits at the
-# registers' depth of the tree.
-foreach iterm $bank_pins {
-  lassign [center [$iterm getBBox]] x y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 10 "no leaf net of the clock tree for [[$iterm getInst] getName]"
-  }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set bank [[$iterm getInst] getName]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_bank_[string map {/ _} $bank]]
-  $buffer setLocation [expr {[[[$iterm getInst] getBBox] xMin] - 3000}] $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  set net [odb::dbNet_create $block clknet_bank_[string map {/ _} $bank]]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "bank clock: %s beside %s, %.1f um away" $bank [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
-}
+puts "scan chains: [lindex $crossings 0] shift paths between clock clusters before reordering, [lindex $crossings 1] after"
 detailed_placement
 connect_supplies
 write_db $::env(OUT_DIR)/4_1_cts.odb
@@ -100,11 +85,18 @@ write_db $::env(OUT_DIR)/4_1_cts.odb
 # timing after the tree
 # The SDC is read again with the tree built, so that the port budgets count
 # from the registers' mean arrival rather than from the ideal clock.
-set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $::env(OUT_DIR)/reports/4_cts.latency.txt
+
+# enable nets of the gate clones
+# The clones load the enable and test enable nets further. The test enable
+# is held by case analysis, whose nets repair_design leaves alone, so the
+# case is lifted while the nets are repaired.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

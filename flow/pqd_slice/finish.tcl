@@ -1,19 +1,11 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source $::env(SETTINGS)
 
-read_db $::env(IN_DIR)/5_2_route.odb
+read_db $::env(IN_DIR)/5_3_eco.odb
 
 # fill
-# Each row takes fillers of its neighbours' threshold voltage, so fillers of
-# all three flavours are offered.
-set fillers {}
-foreach flavour {R L SL} {
-  foreach master $filler_masters {
-    lappend fillers [regsub {_L$} $master _$flavour]
-  }
-}
-filler_placement $fillers
-check_placement -verbose
+source [file join [file dirname [info script]] .. fill.tcl]
+fill_rows
 connect_supplies
 
 # final views

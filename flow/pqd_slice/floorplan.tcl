@@ -49,6 +49,9 @@ suppress_message PPL 70
 # banks
 # Banks are stacked flush with the east edge from the south edge up, in the
 # order of their instance names, with their pins facing west into the logic.
+# A row of space separates the banks, since the lowest read pin of a bank
+# lies too close to the M4 blockage of an abutting bank. Each bank starts on
+# a multiple of the M4 pitch, which keeps its pins on the M4 tracks.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
@@ -56,6 +59,8 @@ foreach inst [$block getInsts] {
   }
 }
 set banks [lsort -dictionary -index 0 $banks]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_pitch [[[$db getTech] findLayer M4] getPitch]
 set bank_y 0
 foreach entry $banks {
   set inst [lindex $entry 1]
@@ -63,7 +68,8 @@ foreach entry $banks {
   $inst setOrient R0
   $inst setLocation [expr {round($width * $dbu) - [$master getWidth]}] $bank_y
   $inst setPlacementStatus FIRM
-  set bank_y [expr {$bank_y + [$master getHeight]}]
+  set clear [expr {$bank_y + [$master getHeight] + $bank_gap_rows * $row_height}]
+  set bank_y [expr {int(ceil(double($clear) / $pin_pitch)) * $pin_pitch}]
 }
 set bank_width [expr {[[[lindex $banks 0 1] getMaster] getWidth] / double($dbu)}]
 

@@ -22,6 +22,7 @@ set clock_layers M2-M6
 # banks
 set bank_master fakeram_256x64
 set bank_halo 2.0
+set bank_gap_rows 1
 
 # pins
 # M5 is the vertical layer next to the M6 power pins, so it serves the north
@@ -46,19 +47,21 @@ set chain_balance 0.10
 set synchronizer_first_stage *first_stage*
 
 # clock tree
-# Clock cells are LVT. The banks' clock pins are taken off the tree while it
-# is built and hung on the leaf net nearest each pin afterwards, so that the
-# banks are clocked with the registers around them.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_sink_cluster_size 12
-set clock_sink_cluster_diameter 20
+# Clock cells are LVT. Every register hangs on a clock gate or on a free
+# cluster buffer, and the gates and cluster buffers hang on two levels of
+# regional buffers, a centre buffer and the root, so each register passes the
+# same number of stages. Gates with more registers than a cluster are cloned.
 set clock_pin clk
-set bank_clock_pin clk
+set clock_cluster_size 20
+set clock_cluster_band 6
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_levels {8 30 BUFx12f_ASAP7_75t_L 6 60 BUFx16f_ASAP7_75t_L}
+set clock_center_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 10
 set setup_margin 5
 
 # routing
 set routing_adjustment 0.25
-set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

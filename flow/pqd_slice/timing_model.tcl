@@ -26,16 +26,13 @@ write_timing_model -library_name pqd_slice_$view -cell_name pqd_slice $::env(OUT
 # The top matches its own registers to the slice's pin arrival plus this
 # mean arrival at the slice's registers and bank clock pins, clock gates
 # aside.
-sta::worst_slack_cmd max
-set sum 0.0
-set count 0
+source [file join [file dirname [info script]] .. clock_arrival.tcl]
+set pins {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match ICG* [[[$pin instance] cell] name]]} {
-    continue
+  if {![string match ICG* [[[$pin instance] cell] name]]} {
+    lappend pins $pin
   }
-  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  incr count
 }
 set file [open $::env(OUT_DIR)/pqd_slice_$view.insertion.txt w]
-puts $file [format %.1f [expr {$sum / $count}]]
+puts $file [format %.1f [mean_arrival $pins]]
 close $file

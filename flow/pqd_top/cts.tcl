@@ -1,5 +1,7 @@
 read_db $::env(OUT_DIR)/3_place.odb
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../clock_tree.tcl
+source [file dirname [info script]]/../clock_arrival.tcl
 set block [ord::get_db_block]
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
@@ -104,12 +106,11 @@ foreach side {west east} sign {-1 1} {
 # slice, fed like the slice pins from a root at the centre and two branches.
 # The strip is reached by a feed up the middle channel, which has no rows, so
 # the feed buffer sits in the spine. Every register and clock gate joins the
-# tap of its part nearest in x, and the tree builder balances each tap's net
-# and each gated net below it.
+# tap of its part nearest in x.
 set slice_top [expr {[[[[lindex $slice_pins 0] getInst] getBBox] yMax] / double($dbu)}]
 set strip_y [expr {$slice_top + 8.0}]
 set slice_x [lmap iterm $slice_pins {pin_x $iterm}]
-set tap_cell BUFx12_ASAP7_75t_L
+set tap_cell BUFx16f_ASAP7_75t_L
 set sinks [lmap iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal] || [$iterm getInst] in $trunk_buffers} continue
   set iterm
@@ -118,7 +119,6 @@ set sinks [lmap iterm [$clock_net getITerms] {
 set strip_feed [trunk_buffer clock_strip_feed $centre $centre_net]
 set roots [list spine [trunk_buffer clock_spine_root $centre $centre_net] \
   strip [trunk_buffer clock_strip_root $centre $strip_feed "" $strip_y]]
-set tree_nets {}
 dict for {part root_net} $roots {
   set y [expr {$part eq "spine" ? $trunk_y : $strip_y}]
   foreach side {west east} sign {-1 1} {
@@ -126,17 +126,11 @@ dict for {part root_net} $roots {
     set branch_net [trunk_buffer clock_${part}_$side $branch_x $root_net "" $y]
     foreach x $slice_x index {0 1 2 3 4 5 6 7} {
       if {($sign < 0) == ($x < $centre)} {
-        set tap [trunk_buffer clock_${part}_tap_$index $x $branch_net $tap_cell $y]
-        dict set taps $part $index $tap
-        lappend tree_nets [$tap getName]
+        dict set taps $part $index [trunk_buffer clock_${part}_tap_$index $x $branch_net $tap_cell $y]
       }
     }
   }
 }
-set tap_buffers [lmap inst $trunk_buffers {
-  if {![string match *_tap_* [$inst getName]]} continue
-  set inst
-}]
 set trunk_buffers [lmap inst $trunk_buffers {
   if {[string match *_tap_* [$inst getName]]} continue
   set inst
@@ -161,22 +155,52 @@ foreach iterm $sinks {
   $iterm connect [dict get $taps $part $nearest]
 }
 
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
+# gate level under each tap
+# Each tap drives the clock gates and free cluster buffers of its stretch of
+# the part directly, so every register of the top passes a tap and one gate
+# or buffer. A stretch with more drivers than one tap serves, such as the
+# stream capture registers under a slice, is split among several taps on the
+# same branch, each beside its share.
+set cluster_size 20
+set cluster_band 6
+set tap_fanout 10
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set drivers {spine {} strip {}}
+set tap_buffers {spine {} strip {}}
+dict for {part part_taps} $taps {
+  dict for {index tap_net} $part_taps {
+    set tap_sinks [lmap iterm [$tap_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    set points [gate_level $tap_sinks $cluster_size $cluster_band [lindex $buffer_sizes end] clock_${part}_$index]
+    set tap [[$tap_net getFirstOutput] getInst]
+    set branch_net [[$tap findITerm A] getNet]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    foreach point [drive_clusters [clusters $points $tap_fanout $cluster_band] $tap_cell clock_${part}_tap_$index] {
+      [lindex $point 0] connect $branch_net
+      dict lappend tap_buffers $part [[lindex $point 0] getInst]
+    }
+    foreach point $points {
+      dict lappend drivers $part [[lindex $point 0] getInst]
     }
   }
+  puts "clock: [llength [dict get $drivers $part]] gates and cluster buffers on [llength [dict get $tap_buffers $part]] taps in the $part"
 }
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
-  -repair_clock_nets -dont_use_dummy_load
+
+# tck
+# The TAP's registers at the west end get a small tree of their own.
+clock_tree_synthesis -clk_nets [[[$block findBTerm tck] getNet] getName] -root_buf BUFx4_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 -repair_clock_nets -dont_use_dummy_load
 
 # trunk wiring rule
-# Trunk nets take twice the width and spacing, and keep their buffers.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Trunk nets take twice the spacing at the minimum width, and keep their
+# buffers. The kit allows no width that is an even multiple of the minimum.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -192,15 +216,29 @@ foreach inst $trunk_buffers {
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
-set slice_insertion [string trim [read [open $::env(SLICE_LATENCY)]]]
-proc mean_arrival {pins} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
+
+# sizing, each part to its own targets
+# The taps are sized to meet at the gate level, and the gates and cluster
+# buffers to meet at the registers.
+set tap_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+dict for {part part_drivers} $drivers {
+  puts "clock: $part taps sized to [size_level [dict get $tap_buffers $part] {} $tap_sizes] ps on placement estimates"
+  puts "clock: $part gate level sized to [size_level $part_drivers $gate_sizes $buffer_sizes] ps on placement estimates"
 }
+
+# scan chains by clock cluster
+set crossings {0 0}
+for {set chain 32} {$chain < 40} {incr chain} {
+  set crossings [lmap total $crossings count [reorder_scan_chain $chain SDFH* *first_stage*] {
+    expr {$total + $count}
+  }]
+}
+puts "scan chains: [lindex $crossings 0] shift paths between clock clusters before reordering, [lindex $crossings 1] after"
+detailed_placement
+estimate_parasitics -placement
+
+set slice_insertion [string trim [read [open $::env(SLICE_LATENCY)]]]
 proc slice_arrival {} {
   return [mean_arrival [lmap iterm $::slice_pins {get_pins [[$iterm getInst] getName]/clk}]]
 }
@@ -276,6 +314,9 @@ foreach part {spine strip} {
     [expr {-[dict get $before $part]}] [expr {-[dict get $after $part]}]]
 }
 puts "clock: delay buffers $counts"
+# The trunk buffers are joined to the supplies before they are held, since
+# global_connect leaves held cells alone.
+global_connect
 set_dont_touch [lmap inst $trunk_buffers {$inst getName}]
 
 write_db $::env(OUT_DIR)/4_1_cts.odb
@@ -293,12 +334,15 @@ close $file
 # repair after the tree
 # Setup is repaired at SS and hold at FF, with the port budgets counted from
 # the registers' mean arrival.
+# The gate clones load the enable and test enable nets further. The test
+# enable is held by case analysis, whose nets repair_design leaves alone, so
+# the case is lifted while the nets are repaired.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Scan chains stitched by place join free and gated registers, whose
-# arrivals differ by up to 60 ps at FF, so the shift paths alone take
-# thousands of hold buffers, more than the resizer's default allows.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,16 +1,9 @@
-read_db $::env(OUT_DIR)/5_2_route.odb
+read_db $::env(OUT_DIR)/5_3_eco.odb
 set_thread_count $::env(THREADS)
 
 # fill
-# each row takes fillers of its neighbours' threshold voltage
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-check_placement -verbose
+source [file dirname [info script]]/../fill.tcl
+fill_rows
 global_connect
 
 # final views

@@ -19,9 +19,10 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Scan chains stitched by place join free and gated registers, whose
-# arrivals differ by up to 60 ps at FF, so the shift paths alone take
-# thousands of hold buffers, more than the resizer's default allows.
+# The tree stage balanced the taps on placement estimates of M6 wire. On the
+# global route the long branch wires of the strip read up to 110 ps slower
+# at FF, so hold repair here needs more buffers than the resizer's default
+# allows.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement

@@ -11,12 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # rails exist only in the spine and the north strip; the M7 straps drop onto them and cross the
-# slices, M8 and M9 spread the bumps' current over the whole die
+# slices, M8 and M9 spread the bumps' current over the whole die. The first grid had an M7 pair
+# every 8 um, and its drop peaked in the rails of the north strip between the straps' via stacks,
+# so the pairs now stand every 4 um.
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 # pdngen measures a strap offset from the core edge to the strap centre
 set m9_offset [expr {$m9_vss_centre - $core_left}]

@@ -1,10 +1,14 @@
 # top floorplan, power grid and placement
-# The slice's abstract and slow timing view come from the slice flow; both can
-# be pointed elsewhere on the command line.
-SLICE_LEF ?= $(SLICE_DIR)/pqd_slice.lef
-SLICE_LIB ?= $(SLICE_DIR)/pqd_slice_ss.lib
-SLICE_LIB_FF ?= $(SLICE_DIR)/pqd_slice_ff.lib
-SLICE_LATENCY ?= $(SLICE_DIR)/pqd_slice_ss.insertion.txt
+# The slice's abstract and timing views come from the slice flow. The stages
+# up to detailed routing read the views of the globally routed slice, so that
+# the top can start while the slice is routed; the ECO stage reads the final
+# views. All can be pointed elsewhere on the command line.
+SLICE_LEF ?= $(SLICE_EARLY_DIR)/pqd_slice.lef
+SLICE_LIB ?= $(SLICE_EARLY_DIR)/pqd_slice_ss.lib
+SLICE_LIB_FF ?= $(SLICE_EARLY_DIR)/pqd_slice_ff.lib
+SLICE_LATENCY ?= $(SLICE_EARLY_DIR)/pqd_slice_ss.insertion.txt
+SLICE_FINAL_LIB ?= $(SLICE_DIR)/pqd_slice_ss.lib
+SLICE_FINAL_LIB_FF ?= $(SLICE_DIR)/pqd_slice_ff.lib
 TOP_FUNC_SDC ?= constraints/pqd_top.func.sdc
 TOP_FLOW := flow/pqd_top/libraries.tcl
 PYTHON_EXE ?= python3
@@ -52,7 +56,8 @@ $(TOP_DIR)/reports/3_place.png: $(TOP_DIR)/3_place.odb flow/pqd_top/picture.py
 $(SLICE_LATENCY): $(SLICE_LIB)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/3_place.odb $(SLICE_LIB_FF) $(SLICE_LATENCY) FORCE
-	$(call stamp,$(TOP_DIR)/3_place.odb $(SLICE_LIB) $(SLICE_LIB_FF) $(SLICE_LATENCY) $(TOP_FUNC_SDC) flow/pqd_top/corners.tcl flow/pqd_top/cts.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_DIR)/3_place.odb $(SLICE_LIB) $(SLICE_LIB_FF) $(SLICE_LATENCY) $(TOP_FUNC_SDC) flow/pqd_top/corners.tcl \
+	  flow/clock_tree.tcl flow/clock_arrival.tcl flow/pqd_top/cts.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
 	$(call timed,$(call top_openroad,4_cts,cts),$(TOP_DIR),4_cts)
@@ -69,8 +74,15 @@ $(TOP_DIR)/detail_route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/detail_route.stamp
 	$(call timed,$(call top_openroad,5_2_route,detail_route),$(TOP_DIR),5_2_route)
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(TOP_DIR)/5_2_route.odb flow/pqd_top/finish.tcl,$(TOOL_VERSIONS))
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) FORCE
+	$(call stamp,$(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(TOP_FUNC_SDC) flow/pqd_top/corners.tcl \
+	  flow/eco_route.tcl flow/pqd_top/eco.tcl,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
+	$(call timed,SLICE_LIB=$(SLICE_FINAL_LIB) SLICE_LIB_FF=$(SLICE_FINAL_LIB_FF) $(call top_openroad,5_3_eco,eco),$(TOP_DIR),5_3_eco)
+
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_3_eco.odb flow/fill.tcl flow/pqd_top/finish.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.stamp
 	$(call timed,$(call top_openroad,6_final,finish),$(TOP_DIR),6_final)
@@ -82,6 +94,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(SLICE_
 
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # hand-off views of the top
@@ -97,9 +110,3 @@ $(TOP_DIR)/pqd_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/pqd_top.views.sdc $(
 $(TOP_DIR)/pqd_top.lef $(TOP_DIR)/pqd_top_ss.spef: $(TOP_DIR)/pqd_top_ss.lib
 
 top-views: $(foreach view,ss tt ff,$(TOP_DIR)/pqd_top_$(view).lib)
-
-# supply pins of the held clock buffers, joined on the final database
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_final.odb flow/pqd_top/eco.tcl
-	$(call timed,$(call top_openroad,6_eco,eco),$(TOP_DIR),6_eco)
-
-top-eco: $(TOP_DIR)/6_eco.odb
