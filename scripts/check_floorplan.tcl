@@ -171,9 +171,11 @@ if {[info exists signal_layers]} {
 # scan chains
 # Each chain is traced from its scan_in port through SI pins to its scan_out
 # port. Every scan flop must lie on exactly one chain.
+# Repair may size a scan flop up, so every size of the scan master counts.
+set scan_family [regsub {x[0-9p]+$} $scan_master x]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match ${scan_master}_ASAP7_75t_* [[$inst getMaster] getName]]} {
+  if {[string match ${scan_family}*_ASAP7_75t_* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
