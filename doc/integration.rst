@@ -7,25 +7,274 @@ which contains eight copies of the hardened ``pqd_slice``. The block faces
 the HBM fabric on its south edge and the tensor array on its north edge.
 Its ports and their rules are in the interface manual (*Ruston-PQD
 interface*), and its structure, floorplan and budgets in the specification
-(*Ruston-PQD specification*). This note lists what the chip must provide
+(*Ruston-PQD specification*). These notes list what the chip must provide
 and what it receives.
 
-Power-up and resets
+Pins and outline
+----------------
+
+The top is 522 um wide and 250 um tall, as its LEF states. Its pins are on
+the edges that face their partners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 78 12
+
+   * - Edge
+     - Pins
+     - Layer
+   * - south
+     - TDATA and TKEEP of lane ``k`` under slice ``k``, each data bit below
+       the slice pin that its lane queue drives and each TKEEP bit below
+       the middle of its byte. TVALID, TREADY, TLAST and TUSER in the
+       middle channel at the row centre. ``clk`` and ``rst_n`` at the west
+       end, ``clk`` about 5 um from the corner and ``rst_n`` just east of
+       it.
+     - M5
+   * - north
+     - ``tile_data``, ``tile_valid`` and ``tile_credit`` of slice ``k``
+       directly above the slice's own pins, in ascending bit order from
+       west to east.
+     - M5
+   * - west
+     - Within the height of the spine, from south to north: ``tck``,
+       ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_mode``, ``scan_en``,
+       then ``scan_in[n]`` and ``scan_out[n]`` in pairs from ``n`` = 0 to
+       39.
+     - M4
+
+The top routes signals on M2 to M7 and the slices on M2 to M6. M1 carries
+the cells' pins and rails. M8 and M9 carry only the top's power grid, and
+the chip must route no signal over the block on them.
+
+Clock
+-----
+
+``clk`` (1.125 GHz) enters at the south-west corner. The chip's clock tree
+ends at that pin. From the pin on, the clock tree belongs to the block and
+is built by the flow's own scripts at both levels from LVT buffers and
+clock gates.
+
+In the top, a trunk of two BUFx16f buffers 130 um apart runs east along the
+upper edge of the spine to a centre buffer at the row centre, which feeds
+three roots. The slice root drives two branch buffers at the middles of the
+west and east halves of the row, and each branch drives the clock pins of
+its four slices, at the middle of each slice's south edge. Every slice pin
+is therefore reached through the same five buffers. The spine root and the
+strip feed drive the same arrangement for the top's own registers, a branch
+buffer in each half and a tap buffer below or above each slice. The strip
+feed climbs the middle channel, which has no rows, to the root of the north
+strip. Each tap drives the clock gates and cluster buffers of its stretch
+directly, with at most 20 registers to a cluster. The trunk, centre, root
+and branch nets are routed on M4 to M7 at minimum width with twice the
+minimum spacing, because the kit allows no width that is an even multiple
+of the minimum.
+
+Inside each slice the tree starts at a root buffer 2 um north of the clock
+pin, which feeds a centre buffer halfway up the slice on one straight wire.
+Two levels of regional buffers follow, then the gate level of clock gates,
+cluster buffers of at most 20 registers and one buffer for each bank. Every
+register and bank clock pin of the slice passes the same number of stages.
+
+The insertion delay is split between a top part, from the ``clk`` pin to
+the slice clock pins, and a slice part, from a slice clock pin to the
+slice's registers and bank clock pins (specification, section Clock plan).
+The top's clock tree stage reads the slice part from the slice's SS timing
+view and puts chains of BUFx2 delay cells in front of the spine root and
+the strip feed until the top's own registers arrive with the slices'
+registers. The hierarchy then has one mean arrival, from which every port
+budget counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Measure
+     - Budget at SS
+     - Measured at SS
+     - Measured at FF
+   * - Top part, ``clk`` pin to the slice clock pins, mean
+     - 270 ps
+     - see the run table
+     - see the run table
+   * - Slice part, slice clock pin to its registers and bank clock pins,
+       mean
+     - 230 ps
+     - see the run table
+     - see the run table
+   * - Insertion, ``clk`` pin to the mean register arrival of the
+       hierarchy
+     - at most 595 ps
+     - see the run table
+     - see the run table
+   * - Top's own registers (spine and north strip), mean arrival
+     - equal to the slices' registers
+     - see the run table
+     - see the run table
+   * - Skew across all registers and bank clock pins
+     - at most 100 ps
+     - see the run table
+     - see the run table
+   * - ``u_slice_0/clk``
+     -
+     - see the run table
+     - see the run table
+   * - ``u_slice_1/clk``
+     -
+     - see the run table
+     - see the run table
+   * - ``u_slice_2/clk``
+     -
+     - see the run table
+     - see the run table
+   * - ``u_slice_3/clk``
+     -
+     - see the run table
+     - see the run table
+   * - ``u_slice_4/clk``
+     -
+     - see the run table
+     - see the run table
+   * - ``u_slice_5/clk``
+     -
+     - see the run table
+     - see the run table
+   * - ``u_slice_6/clk``
+     -
+     - see the run table
+     - see the run table
+   * - ``u_slice_7/clk``
+     -
+     - see the run table
+     - see the run table
+
+The measured figures come from the closure run and are entered in its row
+of the run table in *Runs*. The rows ``u_slice_k/clk`` give the latency
+from the ``clk`` pin to each slice clock pin.
+
+The top's Liberty views carry the insertion inside their arcs, so a chip
+timed with them needs no separate latency figure. The chip balances its own
+registers that face the block against the block's mean register arrival.
+Scan shift uses the same pin at 200 MHz.
+
+``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. It has a small
+tree of its own at the west end. The block holds every crossing between the
+two clocks (specification, section Clock-domain crossings).
+
+Port budgets
+------------
+
+Every port of the top is registered inside the top, and every slice port
+inside the slice. A budget is the time that the other side may take
+outside the port. It counts from the mean clock arrival at the level's
+registers, not from the ``clk`` pin. Every minimum is 0, so the chip's
+side of each path must meet hold on its own when its register is clocked
+at the block's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Ports
+     - Mode
+     - Clock
+     - Budget outside
+   * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tvalid``,
+       ``s_axis_tlast``, ``s_axis_tuser``
+     - func
+     - ``clk``
+     - input 400 ps
+   * - ``s_axis_tready``
+     - func
+     - ``clk``
+     - output 445 ps
+   * - ``tile_data``, ``tile_valid``
+     - func
+     - ``clk``
+     - output 310 ps
+   * - ``tile_credit``
+     - func
+     - ``clk``
+     - input 355 ps
+   * - ``scan_in``, ``scan_out``
+     - func
+     - ``clk``
+     - static, hold only
+   * - every port but the TAP's
+     - shift
+     - ``clk`` at 5 ns
+     - 3 ns each way
+   * - ``tdi``, ``tms``
+     - both
+     - ``tck``
+     - input 8 ns
+   * - ``tdo``
+     - both
+     - ``tck``
+     - output 8 ns, from a falling-edge register
+   * - ``rst_n``
+     - func
+     - none
+     - asynchronous, at most one core period from the pin to the reset
+       synchronizer inside the block
+   * - ``trst_n``
+     - both
+     - none
+     - asynchronous, at most 2 ns from the pin to every TAP register
+       inside the block
+
+Every input, ``clk`` and ``tck`` included, is timed with a
+``BUFx4_ASAP7_75t_R`` driving it. Every output of the top drives 5.6 fF,
+which is a 2 fF receiver pin and 20 um of wire at 0.18 fF/um. In mode
+``func``, ``scan_en`` and ``scan_mode`` are held low by case analysis, and
+in mode ``shift`` both are held high. ``s_axis_tready`` leaves a register
+and does not depend on ``s_axis_tvalid``.
+
+The slice's own constraints give every slice port other than ``clk`` 60%
+of the period outside in both modes, 533 ps in mode ``func``, with the
+same driving cell and a load of 3 fF. These budgets concern only the top,
+which owns the other side of every slice port.
+
+Resets and power-up
 -------------------
 
-``trst_n`` must be low at power-up and must reach its low level before
-``rst_n`` is released. Without it the BIST request is unknown, and so are
-TREADY and the BIST acknowledge that the core clears only once it sees the
-request low. ``trst_n`` should be released while ``tms`` is high, so that
-the TAP stays in Test-Logic-Reset whatever ``tck`` does at that moment.
+Both resets are active low, and each may be asserted at any time,
+asynchronously. The block synchronizes ``rst_n`` itself, and ``trst_n``
+clears the TAP directly.
 
-``rst_n`` must be held low for at least 8 ``clk`` cycles, and ``trst_n``
-for at least 2 ``tck`` cycles with ``tck`` running. The specification,
-section Resets, derives both lengths. ``rst_n`` may be asserted at any
-time, asynchronously. The core synchronizes it, and TREADY and
-``tile_valid`` follow as the interface manual, section Resets, states.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
 
-Either reset may be applied alone. A core reset leaves the TAP, the
+   * - Reset
+     - Minimum length
+     - Condition
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - ``clk`` running
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - ``tck`` running
+
+The specification, section Resets, derives both lengths. At power-up the
+chip applies the following sequence.
+
+#. Hold ``trst_n`` and ``rst_n`` low, with ``clk`` and ``tck`` running and
+   ``scan_en`` and ``scan_mode`` low.
+#. Release ``trst_n`` after its minimum length, while ``tms`` is high, so
+   that the TAP stays in Test-Logic-Reset whatever ``tck`` does at that
+   moment. ``trst_n`` must reach its low level before ``rst_n`` is
+   released. Without it the BIST request is unknown, and so are TREADY and
+   the BIST acknowledge that the core clears only once it sees the request
+   low.
+#. Release ``rst_n`` after its minimum length. The tile receivers leave
+   their reset on the same ``rst_n``. TREADY and ``tile_valid`` then follow
+   the interface manual, section Resets.
+#. Load every codebook word of the 32 banks and every layout with
+   configuration packets before the first record. Codebooks, layouts and
+   staging take no reset, so they hold unknown values after power-up.
+
+Either reset may be applied alone later. A core reset leaves the TAP, the
 codebooks and the committed layouts as they were. A TAP reset leaves the
 stream and a running BIST as they were.
 
@@ -50,29 +299,6 @@ The block sustains full rate when a credit comes back within about five
 cycles of the edge at which its tile was sampled (specification, section
 Credits).
 
-Clocks
-------
-
-``clk`` (1.125 GHz) enters at one pin at the south-west corner. The
-chip's clock tree ends at that pin, and the block's own tree takes it to
-every register and bank within the insertion budget of the specification,
-section Clock plan. The Liberty views give the measured delay, which the chip balances
-against the fabric's and the tensor array's registers. Scan shift uses the
-same pin at 200 MHz.
-
-``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. The block
-holds all crossings between the two clocks.
-
-Port timing
------------
-
-Every port of the block is registered inside it. The chip must meet the
-budgets outside the block that the specification, section Timing budgets,
-gives for each port, counted from the mean clock arrival at the block's
-registers. Each input is timed with a ``BUFx4_ASAP7_75t_R`` driver and each
-output with a 4 fF load. ``s_axis_tready`` leaves a register and does not
-depend on ``s_axis_tvalid``.
-
 TAP
 ---
 
@@ -81,14 +307,37 @@ captures ``4'b0001`` and selects IDCODE after reset. BYPASS is one bit. The
 IDCODE is a parameter of ``pqd_tap``, and its manufacturer field is left at
 zero for the chip to set. ``tdo`` changes on the falling edge of ``tck``
 and reads 0 outside Shift-IR and Shift-DR. It has no tri-state, so the
-chip's TAP multiplexer selects it and supplies the tri-state. The sixteen
-decoders can be chained through their ``tdi`` and ``tdo`` pins, or selected
-one at a time by that multiplexer.
+chip's TAP multiplexer selects it and supplies the tri-state. The
+registers are listed in the interface manual, section TAP.
 
-A BIST run is started through MBIST_CTRL and read through MBIST_STATUS
-(interface manual, section TAP). It stops the stream for about 2,600
-``clk`` cycles and leaves every codebook at zero, so the codebooks must be
-loaded again before traffic resumes.
+Memory BIST
+-----------
+
+March C- runs on all 32 banks of the block at once, at core speed. It is
+requested and read through the TAP as follows.
+
+#. Select MBIST_CTRL (IR ``0100``) and shift a 1 into its single bit. The
+   bit shifted out is busy, which must read 0. Update-DR then raises the
+   request and clears MBIST_STATUS. A request made while busy is ignored.
+#. The block lowers TREADY, waits until every record accepted before the
+   request has left the lane queues and the slices' input stages, runs
+   March C- and raises TREADY again. The tile receivers must keep returning
+   credits during this time, since a record waiting for a credit delays the
+   start.
+#. Poll MBIST_CTRL by shifting in 0 until the captured busy bit reads 0.
+   An update with bit 0 low has no effect.
+#. Select MBIST_STATUS (IR ``0101``) and shift out its 34 bits. A passing run
+   reads done (bit 32) high, aborted (bit 33) low and every fail bit low.
+   Fail bit ``4s + b`` marks bank ``b`` of slice ``s``.
+#. Load every codebook again before traffic resumes. The last March element
+   leaves every codeword at zero. Layouts are kept.
+
+In the testbench's BIST run, with the stream idle, TREADY stayed low for
+2,573 core cycles, about 2.3 us or some 115 ``tck`` periods. Records
+waiting in the block at the request lengthen the drain by the time they
+take to issue. A core reset during a run aborts it and sets the
+aborted bit. A TAP reset during a run lets it finish but clears
+MBIST_STATUS, so its result is lost and the run must be repeated.
 
 Scan
 ----
@@ -96,40 +345,226 @@ Scan
 The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 Chain ``k`` of slice ``s`` runs from ``scan_in[4s+k]`` to
 ``scan_out[4s+k]``, and the top's own eight chains use bits 32 to 39.
-Every scan flop has only an inverting output, so a chain with an odd number
-of flops delivers its pattern inverted. The chain lengths and their order
-of flops are part of the hand-off.
+Every scan flop is an ``SDFHx1`` cell, which has only an inverting
+output, so a chain with an odd number of flops delivers its pattern
+inverted. Chains are balanced to within 10% inside each level, and the
+top's chains are the longest, so they set the length of a shift.
+
+The length of every chain, and whether it inverts, is given by the report
+of the scan check on the final netlists (``make scan``). The check traces
+each chain from its ``scan_in`` to its ``scan_out`` and shifts and
+captures a pattern through all 40. The order of flops on each chain is the
+one in the hand-off netlists, and no separate scan description is written.
 
 ``scan_en`` selects shift. ``scan_mode`` holds every clock gate open and
 makes ``rst_n`` reset the core directly, past its synchronizer, so the
 tester drives ``rst_n`` as a synchronous reset in scan mode. Both are held
 low in functional mode. The TAP's registers and the synchronizers are not
-on the chains.
+on the chains. The block is timed in two modes only, ``func`` and
+``shift`` (specification, section Modes). A capture cycle, with
+``scan_en`` low and ``scan_mode`` high, is timed by neither, so the tester
+applies it at the shift clock's period.
 
-Pins and outline
-----------------
+Supplies and bumps
+------------------
 
-The top is about 522 um wide and 250 um tall, and the LEF gives its final
-outline. Its pins are on the edges that face their partners.
+The block has one supply pair, VDD and VSS, and no power domains. Each
+level's grid is built by script from the layers below.
 
-* South edge, on M5: TDATA and TKEEP of lane ``k`` under slice ``k``,
-  TVALID, TREADY, TLAST and TUSER at the centre of the row, and ``clk`` and
-  ``rst_n`` at the west end.
-* North edge, on M5: ``tile_data``, ``tile_valid`` and ``tile_credit`` of
-  slice ``k`` above that slice, in ascending bit order from west to east.
-* West edge, on M4: the TAP pins and the scan pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 10 10 30 32
 
-The block routes signals on M1 to M7. M8 and M9 carry only its power grid,
-and the chip should route no signals over the block on them.
+   * - Level
+     - Layer
+     - Runs
+     - Width
+     - Pitch
+     - Use
+   * - slice
+     - M1, M2
+     - east
+     - 0.018 um
+     - one rail at each row boundary, 0.54 um apart
+     - cell rails
+   * - slice
+     - M5
+     - north
+     - 0.12 um
+     - a VSS and VDD pair every 5.4 um, 0.072 um apart
+     - straps, joined to the banks' M4 supply bars where they cross them
+   * - slice
+     - M6
+     - east
+     - 0.288 um
+     - a pair every 5.4 um, 0.096 um apart
+     - straps across the whole width, the slice's power pins
+   * - top
+     - M1, M2
+     - east
+     - 0.018 um
+     - one rail at each row boundary, 0.54 um apart
+     - cell rails, in the spine and the north strip only
+   * - top
+     - M7
+     - north
+     - 0.544 um
+     - a pair every 4 um, 1.456 um apart
+     - straps that cross the slices and land on their M6 pins, and drop
+       to the rails in the spine and the north strip
+   * - top
+     - M8
+     - east
+     - 1.6 um
+     - a pair every 10 um, 3.4 um apart
+     - spreads the bumps' current across the die
+   * - top
+     - M9
+     - north
+     - 1.6 um
+     - VSS centred at x = 17.5 + 10n um, VDD at x = 22.5 + 10n um
+     - bump landing, the top's power pins
 
-Power
------
+The slice joins M1 to M2, M2 to M5 through stacked vias, and M5 to M6. The
+top joins M1 to M2, M2 to M7 through stacked vias, each slice's M6 pins to
+M7, M7 to M8 and M8 to M9. Vias from M2 to M7 and from M6 to M7 keep
+their cuts 0.08 um apart, and vias from M8 to M9 0.114 um apart, as the
+kit's layout rules require. The slice's LEF gives VDD and VSS as its M6
+straps. The top's LEF gives them as the whole grid, and the bumps land on
+its M9 straps.
 
-VDD and VSS bumps lie over the block on a 50 um checkerboard that starts
-25 um from its south and west edges, with VDD at the south-west bump. Each
-bump lands on the block's M9 straps as a 16 um pad. The block's static IR
-drop budget is counted from these pads down to its cells. Drop in the
-package and above the bumps belongs to the chip.
+Bumps
+~~~~~
+
+VDD and VSS bumps form a checkerboard over the block. The map is fixed to
+the block's origin and is written by the top's bump generator, which feeds
+both the grid stage and the sign-off configuration. The grid stage fails
+when a pad does not lie over two M9 straps of its own net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - pitch
+     - 50 um in x and y
+   * - places
+     - x = 25 + 50i um (i = 0 to 9), y = 25 + 50j um (j = 0 to 4), 50 bumps
+   * - nets
+     - VDD where i + j is even, VSS elsewhere, 25 bumps a rail
+   * - pad
+     - 16 um wide, centred on its place
+   * - feed points in the analysis
+     - three points 6 um apart along each of the two M9 straps of the
+       bump's net under its pad, six a bump
+
+The block needs the following from the chip.
+
+* A bump of the right net at each place of the map. Each pad also lies
+  over two M9 straps of the other net, so its connection must touch only
+  the two straps of its own net.
+* No wiring of the chip on M8 or M9 inside the block's outline, where the
+  block's grid uses both layers.
+* The supply held at every bump. The block's static drop budget counts
+  from the bumps down to its cells. Drop in the package, in the bumps and
+  above them belongs to the chip.
+
+Static drop budget
+~~~~~~~~~~~~~~~~~~
+
+The requirements allow 3% of static drop on each rail at 1.25 times the
+power-virus power, which is 2.4% at the power-virus power. Sign-off judges
+the drop at that power, with the workload's own activity, at the typical
+corner. The drops of the two levels add, so the budget is shared out as
+follows (specification, section Power and IR drop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Level
+     - Drop a rail
+     - Counted from
+   * - slice
+     - 0.8%
+     - its M6 power pins, all held at the supply, to its cells and banks
+   * - top
+     - 1.6%
+     - the bumps' feed points to the top's cells and to the slices' M6
+       pins, where each slice draws its own run's current
+
+The two shares use the whole allowance, so none of it is left for the chip
+above the bumps. Only static drop is analysed.
+
+Sixteen decoders on one chip
+----------------------------
+
+Each of the sixteen decoders is its own instance of ``pqd_top``, with its
+own ports, ``clk`` pin, resets, TAP and scan chains, and nothing inside the
+block is shared between them. Each decoder's ``clk`` pin is a leaf of the
+chip's tree, and each decoder's ports count from its own mean register
+arrival. The sixteen TAPs can be chained through their ``tdi`` and ``tdo``
+pins, or selected one at a time by the chip's TAP multiplexer. All sixteen
+carry the same IDCODE unless the chip sets it. The power of a BIST run was
+not analysed, so running the sixteen decoders' BIST at once is not covered
+by the figures.
+
+Each decoder draws its own current from the chip's supply, and under the
+power-virus workload its neighbours draw about as much. The block's IR
+figures assume the following about the chip.
+
+* Each of the block's bumps is an ideal source at the nominal supply.
+  The bump, the package and any metal of the chip above M9 add no
+  resistance in the analysis.
+* The block is fed through its own bumps alone. Its M8 and M9 carry only
+  its own current, and no current enters or leaves them at the edges of
+  the outline.
+* The current is the block's own at the power-virus workload.
+
+Neighbours are not modelled. Through the package and through any metal of
+the chip that joins the decoders' supplies, a neighbour's current adds to
+the drop at and above this block's bumps. If the chip connects the block's
+M8 or M9 to a shared grid at the outline, a neighbour's current can also
+flow through this block's straps and raise its drop inside the outline. The
+chip must therefore hold the supply at every bump of every decoder with all
+sixteen drawing their power-virus current, within its own budget, and must
+keep each decoder's grid fed by its own bumps.
+
+Estimates
+---------
+
+These figures rest on estimates and must be read as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Estimate
+     - Reason
+     - Figures that rest on it
+   * - bank timing
+     - ``fakeram_256x64`` has a typical Liberty view only. Each of its
+       arcs and its setup and hold checks carry a 10% derate at every
+       corner.
+     - every timing figure of a path through a bank, at both levels and
+       in the Liberty views
+   * - bank power
+     - The macro has no characterized power. Both levels use a copy of
+       its view without power groups, and the slice's sign-off adds
+       0.9 mW to each bank (specification, section Power and IR drop).
+     - the power of the slice and of the top, which counts each slice
+       with the slice's own run, and the static drop of both levels
+   * - parasitics
+     - ASAP7 has one extraction rule set, so the SPEF of the three
+       corners carry the same parasitics, and corners differ in their
+       cells only.
+     - every timing figure at SS and FF
+   * - slice timing view
+     - The top is timed with the slice's Liberty view, which leaves out
+       paths inside the slice. Flat timing across the hierarchy is the
+       project's own script.
+     - the top's own timing figures
 
 Hand-off
 --------
@@ -143,26 +578,34 @@ Hand-off
      - Notes
    * - GDS
      - top, slice
-     - the top's GDS includes the eight slices
+     - The top's GDS includes the eight slices. The kit has no layout for
+       ``fakeram_256x64``, so every bank is an empty cell, and the chip
+       merges the macro's layout.
    * - LEF
      - top, slice
-     - abstracts with pins, obstructions and the M6 (slice) and M9 (top)
-       power pins
+     - abstracts with pins, obstructions and power pins (M6 in the slice,
+       the whole grid in the top)
    * - Liberty
      - top, slice
-     - SS, TT and FF, each written in a session with that corner alone
+     - SS, TT and FF, each written in a session with that corner alone,
+       from constraints without driving cells
+   * - SPEF
+     - top, slice
+     - the parasitics that each Liberty view was written from
    * - netlist
      - top, slice
      - final Verilog netlists after scan insertion
-   * - SPEF
-     - top, slice
-     - extracted parasitics at each corner
    * - SDC
      - top, slice
-     - constraints for the modes ``func`` and ``shift``
+     - constraints for the modes ``func`` and ``shift``. They take the
+       mean clock arrival from ``/opt/signoff/sdc.tcl``, so they read only
+       where that file is installed.
    * - slice pin order
      - slice
-     - edge and order of every slice pin
+     - ``pqd_slice.pins.csv``, see below
+   * - manifest
+     - both
+     - ``manifest.rst``, see below
    * - power-virus activity, IR maps
      - top, slice
      - the workload's activity and the static drop maps of both rails
@@ -171,9 +614,55 @@ Hand-off
 one folder a level. The timing views and their parasitics are written from
 the final databases one corner a session. The activity of the power-virus
 run and the IR maps come from each level's sign-off run, under
-``build/signoff``, and the maps of the first grid are kept in ``runs/``.
+``build/signoff``, and the maps of the first grid are kept with the run
+records (*Runs*).
 
-The banks have only a typical timing view and no characterized power.
-Every figure that rests on them is an estimate. These are the timing of
-paths through a bank, which carry a 10% derate, the bank power of 0.9 mW
-each, and the block's power and IR drop.
+Slice abstract and pin order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's LEF is a block of 54 um by 216 um with its signal pins on M5.
+The record port, ``rec_idle``, ``clk``, ``rst_n``, the BIST pins and the
+scan pins are on the south edge, with ``clk`` at its middle, and the 258
+tile pins are on the north edge. VDD and VSS are its M6 straps. The obstructions
+cover the whole outline on M1 to M6, so the top routes nothing over a
+slice below M7.
+
+``pqd_slice.pins.csv`` is written from the slice's final database. It has
+one row a pin and these columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Column
+     - Content
+   * - ``edge``
+     - the outline edge nearest the pin's centre: ``south``, ``west``,
+       ``north`` or ``east``
+   * - ``order``
+     - the pin's place along its edge, from 0, west to east on the south
+       and north edges and south to north on the west and east edges
+   * - ``pin``
+     - the port name, with the bit in brackets
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``layer``
+     - the metal layer of the pin
+   * - ``x_um``, ``y_um``
+     - the pin's centre in um from the slice's origin
+
+Rows are grouped by edge in the order south, west, north, east. Each pin is
+given by its first shape, so VDD and VSS appear once each, at one end of
+one M6 strap, and their full shapes are in the LEF.
+
+Manifest
+~~~~~~~~
+
+The last step of ``make handoff`` writes ``manifest.rst`` into
+``build/handoff`` with ``scripts/manifest.py``. It lists every file of both
+level folders with its size, SHA-256, the make target that built it
+(``committed`` for a constraint file copied from the checkout) and the
+commit of the checkout, with ``modified`` where tracked files had changes
+that were not committed. The script fails, and leaves no manifest, on a
+missing or empty hand-off folder, an empty file, or a file whose target it
+does not know.

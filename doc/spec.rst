@@ -643,10 +643,14 @@ stable whenever the other domain loads it.
 Scan
 ----
 
-The flow swaps every flop on a scan chain to ``SDFHx1_ASAP7_75t_R``, which
-has only a QN output, so each stage inverts. A chain of ``n`` flops passes
-the shifted pattern inverted when ``n`` is odd, and the scan flush expects
-that. Chains are stitched by location after global placement.
+The flow swaps every flop on a scan chain to the ``SDFHx1`` of its
+threshold voltage, which has only a QN output, so each stage inverts. A
+chain of ``n`` flops passes the shifted pattern inverted when ``n`` is odd,
+and the scan flush expects that. Chains are stitched by location after
+global placement. Once the clock tree is built, each chain keeps its flops
+and is reordered so that the flops of one clock gate or cluster buffer
+follow one another, and a shift path crosses from one clock cluster to
+another only once a cluster.
 
 Each slice has four chains and the top eight, 40 in all. Chain ``k`` of
 slice ``s`` runs from ``scan_in[4s+k]`` to ``scan_out[4s+k]``, and the
@@ -667,13 +671,16 @@ pattern lasts as long as the top's longest chain, about 3.7 us at 200 MHz.
 Clock gates
 -----------
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``pqd_clock_gate``
+Clock gates are ``ICGx1`` cells behind ``pqd_clock_gate``
 (``CLK`` is ``clk``, ``ENA`` the enable, ``SE`` ``scan_mode``, ``GCLK`` the
 gated clock). They sit on the data registers of S3 (one per bank, enabled by
 an S2 record or a BIST read), S4, S5 and S6 (enabled by the incoming valid
 bit), on the layout table (enabled by a commit) and on the staging registers
 (enabled by a layout write). Valid bits and all control state run on the
-free clock, so the reset reaches them whatever the enables do.
+free clock, so the reset reaches them whatever the enables do. The clock
+tree stage clones a gate whose registers fill more than one clock cluster,
+one copy a cluster, each with the enable and test enable of the original,
+and gives every gate the LVT size that balances its cluster.
 
 Clock plan
 ----------
@@ -684,25 +691,35 @@ x = 261 um. There the centre buffer feeds three roots. The slice root
 drives two branch buffers at the middles of the west and east halves of the
 row, and each branch drives the clock pins of its four slices, which sit at
 the middle of each slice's south edge. Every slice pin is therefore reached
-through the same four buffers. The spine root and the strip feed drive the
-same arrangement of branches for the top's own registers, with a tap buffer
-below or above each slice. The strip feed climbs the middle channel, which
-has no rows, to the strip's root. The tree builder balances each tap's net
-and each clock gate's net below it. Trunk, branch and root nets carry a
-non-default rule of double width and spacing on M4 to M7.
+through the same five buffers. The spine root and the strip feed drive the
+same arrangement of branches for the top's own registers. The strip feed
+climbs the middle channel, which has no rows, to the strip's root. Trunk,
+branch and root nets carry a non-default rule of double spacing at the
+minimum width on M4 to M7, since the kit allows no width that is an even
+multiple of the minimum.
 
-Inside the slice the tree grows from the south-edge pin through a root
-buffer. The slice's clock gates are LVT ``ICGx1`` cells and each bank's
-clock pin has a leaf buffer of its own beside it, fed from the net that
-feeds the nearest leaf buffer of the free tree.
+Both levels hang every register on a clock gate or on a free cluster
+buffer, the gate level. A cluster holds at most 20 registers that lie close
+together. A gate whose registers fill more than one cluster is cloned, so
+that gated and free registers pass the same number of stages by
+construction and no delay buffer balances one against the other. In the
+slice the gate level hangs on two levels of regional buffers, a centre
+buffer halfway up the slice and a root beside the clock pin, five stages
+from the pin to every register, and each bank takes a cluster buffer of its
+own. In the top each branch feeds taps beside the gates and cluster buffers
+of its stretch of the part, at most ten each, so every register of the top
+passes a tap and one gate or buffer. The lowest regional buffers or taps
+and then the gate level are sized so that their clusters' mean arrivals
+meet at SS and at FF at once, since a level balanced at SS alone drifts
+apart at FF, where hold is checked.
 
 The top's registers arrive as late as the slices' registers only if the
 register taps are delayed by the slice's insertion less their own tree's.
 The top's clock tree stage therefore reads the slice's mean insertion at
-SS from the slice's slow timing view run and puts chains of BUFx2 cells in
+SS from the slice's slow timing view and puts chains of BUFx2 cells in
 front of the spine root and the strip feed until each part's mean arrival
 matches the slices' registers within half a buffer. ``tck`` has a small
-tree at the west end.
+tree at the west end, built by the tree builder.
 
 The insertion budget at SS is 270 ps from the port to a slice pin, 230 ps
 inside the slice and 95 ps of margin, which keeps insertion under 595 ps.
@@ -710,19 +727,19 @@ Skew stays under 100 ps across all registers and bank clock pins. The port
 registers of each level (T1, T3 and the credit registers in the top, S1,
 the credit port register and the tile register in the slice) lie within
 40 ps of their level's mean arrival at SS and at FF, under signoff's 5% of
-the period (44 ps). Clock buffers and gates are LVT or SLVT, and the trunk
-carries a non-default rule of double width and spacing. The plan puts the
+the period (44 ps). Clock buffers and gates are LVT or SLVT. The plan puts the
 trunk on M6 and M7, but the global router takes one layer range for all
 clock nets, so the trunk shares M4 to M7 with the top's other clock nets.
 RVT buffers would take about 300 to 330 ps for the trunk alone.
 
-The first clock trees of both levels measured the split as follows, at SS.
-Neither level meets its share, and the flat figures do not agree with the
-top's own stage on the top's part, which is still to be explained.
+The split was measured as follows at SS. The first runs built the slice's
+tree with the tree builder alone; the closure runs built both trees by
+levels as described above. Flat figures come from the project's flat
+timing script on sign-off's netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 44 14 14 28
 
    * - Measure
      - Top part
@@ -732,18 +749,23 @@ top's own stage on the top's part, which is still to be explained.
      - 270 ps
      - 230 ps
      - this section
-   * - Top clock tree stage, placement estimates
-     - 311 ps
-     - 312 ps
-     - ``runs/pqd_top_route.rst``
-   * - signoff of the routed slice, mean register arrival
+   * - First runs, flat, routed and extracted
+     - 329 ps
+     - 352 ps
+     - ``runs/flat_timing_check.rst``
+   * - Closure runs, slice sign-off, mean register arrival
      -
-     - 319 ps
-     - ``runs/pqd_slice_route.rst``
-   * - Flat hierarchy, routed, extracted
-     - 102 ps
-     - 221 ps
-     - ``make figures``
+     - 228 ps
+     - ``runs/pqd_slice_closure.rst``
+   * - Closure runs, top clock tree stage, placement estimates
+     - 269 ps
+     - 232 ps
+     - ``runs/pqd_top_closure.rst``
+
+In the first runs insertion across the hierarchy read 727 ps flat, against
+the 595 ps limit. The closure runs bring each part within its plan, and the
+top's tree stage reads the slices' registers at about 501 ps on placement
+estimates.
 
 Timing budgets
 --------------
@@ -793,8 +815,9 @@ Their minimums are 0.
      - 60% of the period (3 ns)
      - ``clk`` at 5 ns
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads
-4 fF. The views of the slice are written from an SDC without a driving
+Every input is driven by ``BUFx4_ASAP7_75t_R``. Every output of the top
+loads 5.6 fF (a 2 fF pin and 20 um of wire), and every output of the slice
+3 fF. The views of the slice are written from an SDC without a driving
 cell on ``clk``, one corner a session. Every top port is registered in the
 top and every slice port in the slice, so a partition path runs from flop
 to wire to flop, and the slice keeps 40% of the period for its side of it.
@@ -809,8 +832,11 @@ banks take 4 x 16.72 x 42.0 = 2,809 um2. At 53% utilization that needs
 chosen 54 by 216 um gives 53.2%.
 
 The four banks are stacked flush with the east edge from the south edge up,
-bank 0 lowest, in R0 orientation, 168 um in all, with their M4 pins facing
-west into the logic. Flush with the edge, they leave the slice's routing
+bank 0 lowest, in R0 orientation, with their M4 pins facing west into the
+logic. A row of space (0.288 um, the next multiple of the 0.048 um M4 pitch
+above one row) separates two banks, since the lowest read pin of a bank
+lies 24 nm from the M4 blockage of an abutting bank, and the pitch keeps
+every bank's pins on the M4 tracks. The stack is 168.9 um tall. Flush with the edge, they leave the slice's routing
 west of them and keep the top from routing under them. Each group of eight
 scale lanes sits beside its bank. The crossbar and the tile register fill
 the 48 um band above the banks across the whole width, under the tile pins.
@@ -821,7 +847,7 @@ Slice pins are on M5. ``clk`` is at the middle of the south edge, and the
 record port, ``rec_idle``, the BIST pins, ``rst_n`` and the scan pins share
 the rest of it. The north edge carries ``tile_data``, ``tile_valid`` and
 ``tile_credit``, 258 pins in ascending bit order from west to east. The
-power pins are the M6 straps. The slice routes on M1 to M6.
+power pins are the M6 straps. The slice routes on M2 to M6.
 
 The top is about 522 um by 250 um. Eight slices of 54 um with 10 um
 channels between them and at both ends take 8 x 54 + 9 x 10 = 522 um,
@@ -854,14 +880,17 @@ strip holds T3 and the credit registers.
        ``scan_out``, ``scan_en`` and ``scan_mode``.
      - M4
 
-The top routes signals on M1 to M7. M8 and M9 carry power only.
+The top routes signals on M2 to M7. M8 and M9 carry power only.
 
 Power and IR drop
 -----------------
 
 The slice's grid has M1 and M2 rails, M5 straps and M6 straps, which are
-its power pins. The top's grid has M7 straps that land on the slices' M6
-pins, M8, and M9 under the bumps. VDD and VSS bumps alternate on a 50 um
+its power pins. The top's grid has M1 and M2 rails in the spine and the
+north strip, an M7 pair every 4 um that drops onto those rails and lands on
+the slices' M6 pins, M8 straps every 10 um, and M9 under the bumps. The
+first grid had an M7 pair every 8 um, and its drop peaked in the strip's
+rails between the via stacks. VDD and VSS bumps alternate on a 50 um
 checkerboard with the first bump 25 um from the south and west edges, at
 x = 25 + 50i um (i = 0 to 9) and y = 25 + 50j um (j = 0 to 4). The bump at
 (25, 25) um is VDD, and a bump is VDD when ``i + j`` is even, 25 bumps a
@@ -931,11 +960,9 @@ routed slice at 52.5%, under the 53% of the plan. The top die is 522 um by
 Open points
 -----------
 
-* The insertion inside the slice is 319 ps at SS against the plan's 230 ps,
-  and the skew among the slice's own sinks is 110 ps against 100 ps for
-  the whole hierarchy. The tree builder balances the free registers
-  against the gated branches with delay buffers, so the tree must be built
-  with less depth behind the clock gates before the hierarchy can meet its
-  insertion and skew limits.
-* The worst static drop on each rail of each level is recorded from the
-  first grid in the run records. Hot-spot work has not started.
+* The top's tree is balanced on placement estimates of M6 wire. On the
+  global route its long branch wires read up to 110 ps slower at FF, the
+  strip's west end latest, and hold repair then needs thousands of
+  buffers. The taps must be balanced on global-route parasitics.
+* Ten slew pins on one select fan-out net of the permutation network stay
+  up to 16 ps over the limit after the repair that follows routing.

@@ -5,15 +5,17 @@ Timing is at SS in mode ``func`` with OCV and uncertainty, hold at FF.
 Figures before the clock tree use ideal clocks, and figures through a bank
 are estimates from its typical-only view.
 
-=============  ================  =======  =======  ========  ========  =====  =========  ==============================
-Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Area um2   Record
-=============  ================  =======  =======  ========  ========  =====  =========  ==============================
-``pqd_slice``  placement         +92.5    0        +0.9                       2,949      ``pqd_slice_place.rst``
-``pqd_top``    placement         -172.8   -7,561                                         ``pqd_top_place.rst``, before
-``pqd_top``    placement         +1.7     0                                   2,444      ``pqd_top_place.rst``, after
-``pqd_slice``  GDS, sign-off     -3.9     -13.3    -9.3      0         3      3,237      ``pqd_slice_route.rst``
-``pqd_top``    GDS, sign-off     -7.5     -11.1    -35.1     0         24                ``pqd_top_route.rst``
-=============  ================  =======  =======  ========  ========  =====  =========  ==============================
+=============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
+Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Area um2   Hold     Record
+                                                                                         buffers
+=============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
+``pqd_slice``  placement         +92.5    0        +0.9                       2,949               ``pqd_slice_place.rst``
+``pqd_top``    placement         -172.8   -7,561                                                  ``pqd_top_place.rst``, before
+``pqd_top``    placement         +1.7     0                                   2,444               ``pqd_top_place.rst``, after
+``pqd_slice``  GDS, sign-off     -3.9     -13.3    -9.3      0         3      3,237               ``pqd_slice_route.rst``
+``pqd_top``    GDS, sign-off     -7.5     -11.1    -35.1     0         24                6,356    ``pqd_top_route.rst``
+``pqd_slice``  GDS, sign-off     +50.3    0        +2.9      0         0      3,060      244      ``pqd_slice_closure.rst``
+=============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
 propagated clocks. DRC there counts the router's violations, and the area is
@@ -26,3 +28,10 @@ header checks. The top's area at placement is its own synthesized cell
 area. The slice went to GDS with the flow of commit ``b979764``, and the
 top with that of commit ``b2918e5``, whose detailed route stops after
 twelve iterations.
+
+The slice's closure run used the flow of commit ``f9386a9``, from the
+floorplan on. Hold buffers are the cells that the resizer's hold repair named, counted
+in the final netlist. The first slice run's netlist was not kept, so its
+count is missing. The flat timing of the first runs was
+read again with the corrected flat script, as recorded in
+``flat_timing_check.rst``.

@@ -43,7 +43,7 @@ repair_timing -hold -hold_margin 4
 # stage, for the same reason.
 rename detailed_route detailed_route_to_end
 proc detailed_route {args} {
-  detailed_route_to_end {*}$args -droute_end_iter 8
+  detailed_route_to_end {*}$args -droute_end_iter 7
 }
 eco_route $reports/5_3_eco.drc.rpt
 global_connect
