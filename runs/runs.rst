@@ -15,6 +15,8 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_slice``  GDS, sign-off     -3.9     -13.3    -9.3      0         3      3,237               ``pqd_slice_route.rst``
 ``pqd_top``    GDS, sign-off     -7.5     -11.1    -35.1     0         24                6,356    ``pqd_top_route.rst``
 ``pqd_slice``  GDS, sign-off     +50.3    0        +2.9      0         0      3,060      244      ``pqd_slice_closure.rst``
+``pqd_top``    GDS, part of      +31.5    0        -1.6      0         48     3,933      7,539    ``pqd_top_closure.rst``
+               sign-off
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -30,7 +32,8 @@ top with that of commit ``b2918e5``, whose detailed route stops after
 twelve iterations.
 
 The slice's closure run used the flow of commit ``f9386a9``, from the
-floorplan on. Hold buffers are the cells that the resizer's hold repair named, counted
+floorplan on, and the top's closure run that of commit ``1b00d71`` on that
+slice, judged by a subset of the sign-off checks. Hold buffers are the cells that the resizer's hold repair named, counted
 in the final netlist. The first slice run's netlist was not kept, so its
 count is missing. The flat timing of the first runs was
 read again with the corrected flat script, as recorded in
