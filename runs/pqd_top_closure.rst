@@ -92,8 +92,8 @@ the wells, the rect-only faults and the VDD drop. Those rows were removed
 and the remaining misses given rows of their own. A second run of the
 failing groups with the new rows (``--only
 macros,electrical,slack,clocks,routing,lvs,levels``) read OPEN for all of
-them but routing, whose ``shorts`` item had no row yet in that run; that
-row is now in place.
+them but routing, whose ``shorts`` item had no row yet in that run. With
+that row in place, a run of routing alone reads OPEN.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,7 @@ item stands in `signoff/pending` with its figure.
 ## Targets and results
 
 The function checks come from `make ci` on a clean checkout of commit
-`1b00d71` ("9 passed, 0 failed"). The slice figures come from `make
+`e42aa48` ("9 passed, 0 failed"). The slice figures come from `make
 slice-final slice-views` and `signoff run signoff/pqd_slice.toml --record`
 with the flow of commit `f9386a9` (runs/pqd_slice_closure.rst). The top
 figures come from `make top-route top-final` with the flow of commit
