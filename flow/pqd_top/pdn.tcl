@@ -28,9 +28,13 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width \
 
 # pdngen spaces V6 cuts at the technology LEF's 0.034 um, and the kit's rules want 0.045:
 # a cut pitch of 0.08 um holds them apart in the rail stacks and on the slices' pins alike.
-# V8 cuts closer than 0.114 um apart break the kit's GDS rules
+# V8 cuts closer than 0.114 um apart break the kit's GDS rules.
+# A rail's stack to an M7 strap spanned the strap's whole width, so its M3
+# and M5 pads lay across 14 vertical tracks at every rail, and signal wires
+# met them in 48 shorts and spacing faults. Two columns of cuts narrow the
+# pads to three tracks.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
