@@ -200,6 +200,23 @@ proc sink_arrival {driver} {
   return [dict map {corner sum} $sums {expr {$sum / $count}}]
 }
 
+# latest slew at the pins a driver clocks, over all corners, in ps
+proc sink_slew {driver} {
+  sta::worst_slack_cmd max
+  set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+  set worst 0.0
+  foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 # Drivers of one level differ in load and in their distance from the level
 # above. Each driver can reach the arrivals between its strongest and its
 # weakest size. In each corner the target is the latest strongest arrival,
@@ -207,13 +224,32 @@ proc sink_arrival {driver} {
 # suits all. Each driver then takes the weakest size whose largest miss
 # over the corners is smallest, so that a level balanced at SS does not
 # fall apart at FF, where hold is checked. Gates take the gate sizes,
-# buffers the buffer sizes, both listed weakest first. Returns the targets.
-proc size_level {drivers gate_sizes buffer_sizes} {
+# buffers the buffer sizes, both listed weakest first. With a slew limit in
+# ps, a driver takes only sizes whose latest slew at its pins stays within
+# it, the strongest if none does. Returns the targets.
+proc size_level {drivers gate_sizes buffer_sizes {slew_limit inf}} {
   set db [ord::get_db]
+  set allowed {}
+  foreach driver $drivers {
+    set sizes [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_sizes : $buffer_sizes}]
+    if {$slew_limit == inf} {
+      dict set allowed $driver $sizes
+      continue
+    }
+    set fitting {}
+    foreach size $sizes {
+      $driver swapMaster [$db findMaster $size]
+      if {[sink_slew $driver] <= $slew_limit} {
+        lappend fitting $size
+      }
+    }
+    dict set allowed $driver [expr {[llength $fitting] ? $fitting : [lrange $sizes end end]}]
+  }
+
   set earliest_weakest {}
   set latest_strongest {}
   foreach driver $drivers {
-    set sizes [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_sizes : $buffer_sizes}]
+    set sizes [dict get $allowed $driver]
     $driver swapMaster [$db findMaster [lindex $sizes 0]]
     dict for {corner time} [sink_arrival $driver] {
       if {![dict exists $earliest_weakest $corner] || $time < [dict get $earliest_weakest $corner]} {
@@ -232,7 +268,7 @@ proc size_level {drivers gate_sizes buffer_sizes} {
     expr {$earliest < $latest ? ($latest + $earliest) / 2 : $latest}
   }]
   foreach driver $drivers {
-    set sizes [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_sizes : $buffer_sizes}]
+    set sizes [dict get $allowed $driver]
     set best [lindex $sizes end]
     set best_error inf
     foreach size $sizes {

@@ -222,9 +222,12 @@ estimate_parasitics -placement
 # buffers to meet at the registers.
 set tap_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Clock slew is limited to 60 ps at TT, and SS slews run about 1.3 times
+# those at TT, so no size may leave a pin over 70 ps at SS.
+set slew_limit 70.0
 dict for {part part_drivers} $drivers {
-  puts "clock: $part taps sized to [size_level [dict get $tap_buffers $part] {} $tap_sizes] ps on placement estimates"
-  puts "clock: $part gate level sized to [size_level $part_drivers $gate_sizes $buffer_sizes] ps on placement estimates"
+  puts "clock: $part taps sized to [size_level [dict get $tap_buffers $part] {} $tap_sizes $slew_limit] ps on placement estimates"
+  puts "clock: $part gate level sized to [size_level $part_drivers $gate_sizes $buffer_sizes $slew_limit] ps on placement estimates"
 }
 
 # scan chains by clock cluster
