@@ -19,11 +19,12 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# The tree stage balanced the taps on placement estimates of M6 wire. On the
-# global route the long branch wires of the strip read up to 110 ps slower
-# at FF, so hold repair here needs more buffers than the resizer's default
-# allows.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+# No hold repair here. The global route's estimate reads the strip's clock
+# branches up to 110 ps late at FF, while the last run's extracted wires
+# read them 20 to 40 ps earlier than placement estimates do at SS, and hold
+# repair here added 5,378 buffers against that phantom skew. Hold is
+# repaired on placement estimates after the tree and on extracted wires
+# after routing.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.incremental.rpt
