@@ -1,44 +1,67 @@
-# Routed ECO: the edits between eco_begin and eco_route may add, resize and
-# remove cells. Cells that kept their master stay where they are. The
-# router's incremental mode left broken nets on a detailed-routed database,
-# and a global route over the detailed wires left nets without a tree for
-# the resizer, so eco_begin takes every signal net's wires off and routes
-# the design globally, and eco_route routes it again in full.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-  }
-  return [lsort $pins]
-}
-
+# Routed ECO: the repair may add, resize and remove cells. Cells that kept
+# their master stay where they are. The router's incremental mode left broken
+# nets on a detailed-routed database, and a global route over the detailed
+# wires left nets without a tree for the resizer, so every signal net loses
+# its wires and the design is routed again in full.
 proc eco_begin {} {
-  global eco_nets eco_masters
-  set block [ord::get_db_block]
-  array unset eco_nets
+  global eco_masters
   array unset eco_masters
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      set eco_nets([$net getName]) [net_signature $net]
-    }
-  }
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set eco_masters([$inst getName]) [[$inst getMaster] getName]
   }
-  foreach net [$block getNets] {
+}
+
+# The extracted wires are read from the SPEF. The resizer judges slew and
+# capacitance on its own wire estimates, and those of a global route read up
+# to a third lower than extraction on long fan-out nets, which the last
+# slice run left over the limit. So slew and capacitance are repaired first
+# on the extracted wires, then on a new global route, each with a margin.
+# The full reroute raised the extracted slew of a select net in the slice's
+# permutation network by a fifth, hence the margin of a quarter on the
+# extracted wires.
+# The test enable nets are held by case analysis, which repair_design would
+# leave alone, so the case is lifted while they are repaired. Timing is then
+# repaired on the extracted wires again. Hold is repaired with the test
+# inputs free, so that the checks of mode shift are repaired with those of
+# mode func, such as rst_n through the synchronizer's bypass. The full
+# reroute takes the clock nets up too, and moved hold in the slice by up to
+# 9 ps, which the margin covers.
+proc eco_repair {spef} {
+  set test_inputs [get_ports {scan_en scan_mode}]
+
+  # slew and capacitance on extracted wires
+  unset_case_analysis $test_inputs
+  repair_design -slew_margin 25 -cap_margin 10
+  set_case_analysis 0 $test_inputs
+
+  # global route without the old wires
+  foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -congestion_iterations 100
+
+  # slew and capacitance on the global route
+  estimate_parasitics -global_routing
+  unset_case_analysis $test_inputs
+  repair_design -slew_margin 30 -cap_margin 20
+  set_case_analysis 0 $test_inputs
+
+  # setup, then hold in both modes
+  read_spef $spef
+  repair_timing -setup -setup_margin 2 -repair_tns 100
+  unset_case_analysis $test_inputs
+  repair_timing -hold -hold_margin 12
+  set_case_analysis 0 $test_inputs
 }
 
-proc eco_route {drc_report} {
-  global eco_nets eco_masters
+# New and resized cells are legalized alone, and the whole design is routed.
+# Further arguments go to the detailed router.
+proc eco_route {drc_report args} {
+  global eco_masters
   set block [ord::get_db_block]
 
-  # legalize new and resized cells alone
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -53,15 +76,18 @@ proc eco_route {drc_report} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-
-  set changed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && (![info exists eco_nets([$net getName])] || $eco_nets([$net getName]) ne [net_signature $net])} {
-      incr changed
-    }
-  }
-  puts "eco: [llength $locked] cells held, $changed nets changed"
+  puts "eco: [llength $locked] cells held"
 
   global_route -congestion_iterations 100
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 {*}$args
+}
+
+# extraction with the platform's rules, read back, and the figures
+proc extract_and_report {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
