@@ -18,9 +18,9 @@ set rules $platform/rcx_patterns.rules
 extract_and_report $rules $::env(OUT_DIR)/5_3_eco.before.spef
 
 # repair after routing
-# The trunk buffers stay held, so repair leaves the slices' clock alone. The
-# route stops after the same iteration as the detailed route stage, for the
-# same reason.
+# The trunk buffers and the crossings stay held, so repair leaves the
+# slices' clock and the wide M7 alone. The route stops after the same
+# iteration as the detailed route stage, for the same reason.
 set_global_routing_layer_adjustment M2-M7 0.25
 eco_begin
 eco_repair $::env(OUT_DIR)/5_3_eco.before.spef
