@@ -181,6 +181,7 @@ slice-final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
 # Each timing view is written in a session with its corner alone, from an SDC
 # without driving cells, which write_timing_model would count into every arc.
 $(SLICE_DIR)/pqd_slice.views.sdc: $(SLICE_FUNC_SDC)
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 SLICE_VIEW_STAGE ?= 6_final

@@ -101,6 +101,7 @@ top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 # As for the slice, each timing view comes from a session with its corner
 # alone and an SDC without driving cells.
 $(TOP_DIR)/pqd_top.views.sdc: $(TOP_FUNC_SDC)
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(TOP_DIR)/pqd_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/pqd_top.views.sdc $(SLICE_DIR)/pqd_slice_%.lib flow/pqd_top/views.tcl
