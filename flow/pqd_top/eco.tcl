@@ -22,8 +22,23 @@ extract_and_report $rules $::env(OUT_DIR)/5_3_eco.before.spef
 # slices' clock and the wide M7 alone. The route stops after the same
 # iteration as the detailed route stage, for the same reason.
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# clock balance on the extracted wires
+# The balance buffers are routed and the top extracted again before the
+# repair, since the extracted nets that they split no longer time right.
 eco_begin
-eco_repair $::env(OUT_DIR)/5_3_eco.before.spef
+source [file dirname [info script]]/clock_balance.tcl
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+eco_route $reports/5_3_balance.drc.rpt -droute_end_iter 7
+extract_and_report $rules $::env(OUT_DIR)/5_3_eco.balanced.spef
+clock_report $reports/5_3_eco.balanced.clock.txt
+
+eco_begin
+eco_repair $::env(OUT_DIR)/5_3_eco.balanced.spef
 eco_route $reports/5_3_eco.drc.rpt -droute_end_iter 7
 global_connect
 
@@ -33,3 +48,4 @@ write_db $::env(OUT_DIR)/5_3_eco.odb
 
 # figures after the repair
 extract_and_report $rules $::env(OUT_DIR)/5_3_eco.after.spef
+clock_report $reports/5_3_eco.clock.txt

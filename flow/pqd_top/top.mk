@@ -9,13 +9,15 @@ SLICE_LIB_FF ?= $(SLICE_EARLY_DIR)/pqd_slice_ff.lib
 SLICE_LATENCY ?= $(SLICE_EARLY_DIR)/pqd_slice_ss.insertion.txt
 SLICE_FINAL_LIB ?= $(SLICE_DIR)/pqd_slice_ss.lib
 SLICE_FINAL_LIB_FF ?= $(SLICE_DIR)/pqd_slice_ff.lib
+SLICE_FINAL_LATENCY ?= $(SLICE_DIR)/pqd_slice_ss.insertion.txt
 TOP_FUNC_SDC ?= constraints/pqd_top.func.sdc
 TOP_FLOW := flow/pqd_top/libraries.tcl
 PYTHON_EXE ?= python3
 
 TOP_ENV = OUT_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/1_synth.v FUNC_SDC=$(TOP_FUNC_SDC) \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF) SLICE_LATENCY=$(SLICE_LATENCY)
-top_openroad = $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
+# A third argument sets variables after TOP_ENV, so that they win over it.
+top_openroad = $(TOP_ENV) $(3) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
   -log $(TOP_DIR)/logs/$(1).log -exit flow/pqd_top/$(2).tcl
 
 .PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-eco top-bumps
@@ -74,12 +76,15 @@ $(TOP_DIR)/detail_route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/detail_route.stamp
 	$(call timed,$(call top_openroad,5_2_route,detail_route),$(TOP_DIR),5_2_route)
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) FORCE
-	$(call stamp,$(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(TOP_FUNC_SDC) flow/pqd_top/corners.tcl \
-	  flow/eco_route.tcl flow/pqd_top/eco.tcl,$(TOOL_VERSIONS))
+$(SLICE_FINAL_LATENCY): $(SLICE_FINAL_LIB)
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(SLICE_FINAL_LATENCY) FORCE
+	$(call stamp,$(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(SLICE_FINAL_LATENCY) $(TOP_FUNC_SDC) \
+	  flow/pqd_top/corners.tcl flow/clock_arrival.tcl flow/eco_route.tcl flow/pqd_top/clock_balance.tcl flow/pqd_top/eco.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
-	$(call timed,SLICE_LIB=$(SLICE_FINAL_LIB) SLICE_LIB_FF=$(SLICE_FINAL_LIB_FF) $(call top_openroad,5_3_eco,eco),$(TOP_DIR),5_3_eco)
+	$(call timed,$(call top_openroad,5_3_eco,eco,SLICE_LIB=$(SLICE_FINAL_LIB) SLICE_LIB_FF=$(SLICE_FINAL_LIB_FF) \
+	  SLICE_LATENCY=$(SLICE_FINAL_LATENCY)),$(TOP_DIR),5_3_eco)
 
 $(TOP_DIR)/finish.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(TOP_DIR)/5_3_eco.odb flow/fill.tcl flow/pqd_top/finish.tcl,$(TOOL_VERSIONS))
