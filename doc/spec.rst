@@ -691,7 +691,8 @@ x = 261 um. There the centre buffer feeds three roots. The slice root
 drives two branch buffers at the middles of the west and east halves of the
 row, and each branch drives the clock pins of its four slices, which sit at
 the middle of each slice's south edge. Every slice pin is therefore reached
-through the same five buffers. The spine root and the strip feed drive the
+through the same five buffers, and at most two delay buffers that the
+balance after routing puts right under it. The spine root and the strip feed drive the
 same arrangement of branches for the top's own registers. The strip feed
 climbs the middle channel, which has no rows, to the strip's root. Trunk,
 branch and root nets carry a non-default rule of double spacing at the
@@ -720,6 +721,17 @@ SS from the slice's slow timing view and puts chains of BUFx2 cells in
 front of the spine root and the strip feed until each part's mean arrival
 matches the slices' registers within half a buffer. ``tck`` has a small
 tree at the west end, built by the tree builder.
+
+These estimates do not hold once the top is routed. Each branch of the
+slice trunk is one net over about 115 um, whose far slice pins arrive up to
+32 ps after the near ones, and the strip's feed crosses the row on M7,
+faster than the M6 wire that the estimate assumes. The top's ECO stage
+therefore balances the tree again on the extracted wires before its repair.
+It measures the stage delay of the spine's BUFx2 chain, puts whole stages
+under the early slice pins so that the pins' spread is least, and lengthens
+or shortens the head of each part's chain until the part's mean meets the
+slices' registers. The new buffers are routed and the top is extracted
+again before the repair reads it.
 
 The insertion budget at SS is 270 ps from the port to a slice pin, 230 ps
 inside the slice and 95 ps of margin, which keeps insertion under 595 ps.

@@ -24,10 +24,9 @@ extract_and_report $rules $::env(OUT_DIR)/5_3_eco.before.spef
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # clock balance on the extracted wires
-# The balance buffers are routed and the top extracted again before the
-# repair, since the extracted nets that they split no longer time right.
 eco_begin
 source [file dirname [info script]]/clock_balance.tcl
+add_pin_buffers
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -38,6 +37,7 @@ extract_and_report $rules $::env(OUT_DIR)/5_3_eco.balanced.spef
 clock_report $reports/5_3_eco.balanced.clock.txt
 
 eco_begin
+trim_tree
 eco_repair $::env(OUT_DIR)/5_3_eco.balanced.spef
 eco_route $reports/5_3_eco.drc.rpt -droute_end_iter 7
 global_connect
