@@ -377,6 +377,18 @@ foreach cell [all_registers] {
     lappend top_register_cells $cell
   }
 }
+# The timer counts no clock gate as a register, but a gate's enable is an
+# endpoint of its own, timed by a clock gating check. The gates join their
+# level's registers, so that paths into an enable have a group.
+foreach cell [get_cells -hierarchical *] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    if {[string match u_slice_* [get_full_name $cell]]} {
+      lappend slice_register_cells $cell
+    } else {
+      lappend top_register_cells $cell
+    }
+  }
+}
 set registers [concat $top_register_cells $slice_register_cells]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
