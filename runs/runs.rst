@@ -17,6 +17,9 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_slice``  GDS, sign-off     +50.3    0        +2.9      0         0      3,060      244      ``pqd_slice_closure.rst``
 ``pqd_top``    GDS, part of      +31.5    0        -1.6      0         48     3,933      7,539    ``pqd_top_closure.rst``
                sign-off
+``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``pqd_slice_signoff_pass.rst``
+``pqd_top``    GDS, sign-off     +32.6    0        +2.1      0         0      3,636      3,653    ``pqd_top_signoff_pass.rst``
+``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    ``pqd_top_clock_balance.rst``
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -38,3 +41,11 @@ in the final netlist. The first slice run's netlist was not kept, so its
 count is missing. The flat timing of the first runs was
 read again with the corrected flat script, as recorded in
 ``flat_timing_check.rst``.
+
+The slice's sign-off run used the flow of commit ``c3d52a1``, and the
+top's sign-off run that of commit ``0e31cd1`` on that slice. Both read
+SIGNOFF PASS. The top's flat figures then failed on skew across the
+hierarchy. The last top run takes the same detailed route through the ECO
+stage of commit ``e958418``, which balances the tree on extracted wires.
+It reads SIGNOFF PASS, with the slice's run repeated on commit ``15f0f9f``
+(same slice inputs), and every flat figure meets its target.
