@@ -82,8 +82,10 @@ slice's registers and bank clock pins (specification, section Clock plan).
 The top's clock tree stage reads the slice part from the slice's SS timing
 view and puts chains of BUFx2 delay cells in front of the spine root and
 the strip feed until the top's own registers arrive with the slices'
-registers. The hierarchy then has one mean arrival, from which every port
-budget counts.
+registers. After routing, the top's ECO stage balances the tree again on
+extracted wires, with a buffer under every slice pin and whole delay
+stages where the pins or the parts arrive early. The hierarchy then has one
+mean arrival, from which every port budget counts.
 
 .. list-table::
    :header-rows: 1
@@ -95,28 +97,36 @@ budget counts.
      - Measured at FF
    * - Top part, ``clk`` pin to the slice clock pins, mean
      - 270 ps
-     - 269.0 ps
-     - not measured
-   * - Slice part, slice clock pin to its registers and bank clock pins,
-       mean
+     - 284.9 ps
+     - 194.7 ps
+   * - Slice part, slice clock pin to its latest register, largest copy
+     - 
+     - 267.5 ps
+     - 184.7 ps
+   * - Slice part, mean of the slice's registers and bank clock pins
      - 230 ps
-     - 227.8 ps
-     - 146.2 ps
+     - 233.4 ps
+     - 150.6 ps
    * - Top's own registers (spine and north strip), mean arrival
      - equal to the slices' registers
-     - 459.2 ps
-     - 299.2 ps
-   * - Skew of each level's own registers
-     - at most 100 ps across the hierarchy
-     - slice 64.7 ps, top 71.3 ps
-     - not measured
+     - 504.2 ps
+     - 324.6 ps
+   * - Insertion across the hierarchy, latest sink
+     - at most 595 ps
+     - 557.9 ps
+     - 382.8 ps
+   * - Skew across all registers and bank clock pins
+     - at most 100 ps
+     - 78.9 ps
+     - 82.1 ps
 
-The slice part and both levels' register figures come from the closure
-runs' sign-off (runs/pqd_slice_closure.rst and runs/pqd_top_closure.rst).
-The top part comes from the top's clock tree stage on placement estimates,
-since the flat timing of the hierarchy, which gives the latency at each
-slice clock pin and the skew across all registers, was not run on the
-closure databases.
+The top part, the insertion and the skew come from the flat timing of the
+hierarchy (``make figures``) on the netlists and parasitics of both levels'
+sign-off runs, with the mean of early and late arrival at each pin. The
+slice's mean comes from its own sign-off run, and the top's mean from the
+top's. The top part runs 15 ps over its plan, since the balance puts a
+buffer and up to one trim stage under each slice pin; the slice part and
+the margin absorb it.
 
 The top's Liberty views carry the insertion inside their arcs, so a chip
 timed with them needs no separate latency figure. The chip balances its own

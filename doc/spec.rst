@@ -773,11 +773,20 @@ timing script on sign-off's netlists and parasitics.
      - 269 ps
      - 232 ps
      - ``runs/pqd_top_closure.rst``
+   * - Sign-off runs, slice sign-off, mean register arrival
+     -
+     - 233 ps
+     - ``runs/pqd_slice_signoff_pass.rst``
+   * - Sign-off runs after the balance, flat, latest register of a slice
+     - 285 ps
+     - 268 ps
+     - ``runs/pqd_top_clock_balance.rst``
 
 In the first runs insertion across the hierarchy read 727 ps flat, against
-the 595 ps limit. The closure runs bring each part within its plan, and the
-top's tree stage reads the slices' registers at about 501 ps on placement
-estimates.
+the 595 ps limit. In the final runs it reads 557.9 ps flat and skew across
+all registers and bank clock pins 78.9 ps. The top part runs 15 ps over its
+plan, since the balance after routing puts a buffer and up to one trim
+stage under each slice pin, and the margin absorbs it.
 
 Timing budgets
 --------------

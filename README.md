@@ -11,89 +11,81 @@ a cycle. March C- memory BIST on all 32 banks runs through an IEEE 1149.1 TAP.
 
 ![the block, units in colour](runs/pqd_top_units.png)
 
-The design is **not signed off**. The slice's closure run reads SIGNOFF
-OPEN, with ten slew pins of one permutation select net up to 16 ps over
-their limit as its only open item. The top was rebuilt with the same flow
-and judged on a subset of the checks; its hold repair, its routing and its
-flat figures are open. The RTL is frozen at commit `57ba397`. Every open
-item stands in `signoff/pending` with its figure.
+Both levels are signed off. `signoff run` reads SIGNOFF PASS for
+`pqd_slice` and for `pqd_top` in full runs, both modes at SS, TT and FF, and
+the project's own figures across the hierarchy meet every target of the
+requirements. The top's hold buffer count stays open (below). The RTL
+is frozen at commit `57ba397`. Release 1.0 is not declared yet: the clean
+`make signoff` from an empty build folder has not been run on the final
+commit. `signoff/pending` is empty.
 
 ## Targets and results
 
-The function checks come from `make ci` on a clean checkout of commit
-`e42aa48` ("9 passed, 0 failed"). The slice figures come from `make
-slice-final slice-views` and `signoff run signoff/pqd_slice.toml --record`
-with the flow of commit `f9386a9` (runs/pqd_slice_closure.rst). The top
-figures come from `make top-route top-final` with the flow of commit
-`1b00d71` on that slice and `signoff run signoff/pqd_top.toml --only`
-(runs/pqd_top_closure.rst). Figures across the hierarchy marked "first
-runs" were read with the corrected flat script on the first runs' netlists
-and parasitics (runs/flat_timing_check.rst).
+The slice figures come from `signoff run signoff/pqd_slice.toml --record`
+on commit `15f0f9f`, whose slice inputs are those of the slice flow of
+commit `c3d52a1` (runs/pqd_slice_signoff_pass.rst). The top figures come
+from `make top-final top-views` with the flow of commit `e958418` and
+`signoff run signoff/pqd_top.toml --record` on that database
+(runs/pqd_top_clock_balance.rst). The flat figures come from `make figures
+scan xcheck-netlist` on the netlists and parasitics of those two runs, with
+the flat script of commit `5a47d5e`. The function checks come from `make
+ci` on a clean checkout of commit `15f0f9f` ("9 passed, 0 failed").
 
 | target | limit | measured | source |
 |---|---|---|---|
 | weights a cycle, power-virus workload | at least 255 | 256 | `signoff`, bench, both levels |
-| record-to-tile latency | at most 11 cycles | 9 | same run |
-| testbench, coverage, mutants | pass | pass; slice mutants 100% (30 of 30), top 100% | slice full run, `make ci` |
-| slice setup at SS, routed | not negative | +50.3 ps | runs/pqd_slice_closure.rst |
-| slice hold at FF, routed | not negative | +2.9 ps | runs/pqd_slice_closure.rst |
-| slice mean clock arrival at SS | 230 ps (plan) | 227.8 ps | runs/pqd_slice_closure.rst |
-| slice skew, port registers from the mean | 100 ps, 40 ps | 64.7 ps, 28.9 ps | runs/pqd_slice_closure.rst |
-| slice slew | at most 320 ps | 10 pins up to 336 ps (open) | runs/pqd_slice_closure.rst |
-| slice routing, DRC, LVS | pass | pass, 0 router violations | runs/pqd_slice_closure.rst |
-| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63% | runs/pqd_slice_closure.rst |
-| top setup at SS, routed, slice by its view | not negative | +31.5 ps | runs/pqd_top_closure.rst |
-| top hold, routed, slice by its view | not negative | +2.3 ps (func FF), -1.6 ps (shift FF, 2 endpoints, open) | runs/pqd_top_closure.rst |
-| top registers' clock arrival (matched to the slices'), skew, port registers at SS | 595 ps, 100 ps, 40 ps | 459.2 ps, 71.3 ps, 35.5 ps (top's own registers) | runs/pqd_top_closure.rst |
-| top clock slew at TT | at most 60 ps | 72.7 ps on 415 pins (open) | runs/pqd_top_closure.rst |
-| top hold buffers | a few percent of the cells | 7,539 of 26,992 (open) | runs/pqd_top_closure.rst |
-| top routing and LVS | pass | 16 M3 shorts and 32 M3 spacing faults at the rails' via stacks (open); wells pass | runs/pqd_top_closure.rst |
-| static IR drop, top | 1.6% a rail | VDD 1.10% (7.69 mV), VSS 0.95% (6.65 mV); first grid 1.94% and 1.41% | runs/pqd_top_closure.rst |
-| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.10%) x 1.25 = 2.25% | both closure runs |
-| insertion across the hierarchy at SS | at most 595 ps | first runs 727.1 ps flat; closure runs about 501 ps in the top's tree stage (placement estimates) | runs/flat_timing_check.rst, runs/pqd_top_closure.rst |
-| skew across the hierarchy at SS | at most 100 ps | first runs 192.3 ps flat; closure runs not measured flat | runs/flat_timing_check.rst |
-| slice utilization | 53% | 51.0% | slice full run |
-| channels between slices | at most 12 um | 9.94 um | `make figures`, first runs (floorplan unchanged) |
-| SLVT share | at most 32% | slice 0.01% (3 cells), top 0% | closure netlists |
-| scan shift and capture through all 40 chains | pass | pass on the closure slice with the first run's top, every one of 26,461 flops judged | `tests/scan/run.sh` |
-| four-state reset check | pass | pass on the RTL | `make ci` |
-| March C- on all 32 banks | pass | pass, the bench on the slice's final netlist | slice full run, gatesim |
+| record-to-tile latency | at most 11 cycles | 9 | same runs |
+| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | both sign-off runs |
+| slice timing, signoff | not negative | setup +39.8 ps (func SS), hold +3.2 ps (FF) | slice sign-off run |
+| top timing, signoff | not negative | setup +18.1 ps (func SS), +674.4 ps (shift SS); hold +7.7 ps (FF, both modes) | top sign-off run |
+| flat timing across the hierarchy | not negative | func: setup +18.1 ps at SS, hold +1.2 ps at FF; shift: setup +674.4 ps, hold +1.2 ps | `make figures` |
+| insertion across the hierarchy at SS | at most 595 ps | 557.9 ps | `make figures` |
+| skew across the hierarchy at SS | at most 100 ps | 78.9 ps (82.1 ps at FF) | `make figures` |
+| port registers from their level's mean at SS | 40 ps (signoff 44 ps) | top 26.7 ps, slice 31.1 ps | `make figures` |
+| clock slew at TT | at most 60 ps | slice 57.9 ps, top 52.4 ps | both sign-off runs |
+| slew at SS | at most 320 ps | slice 316.9 ps, top 225.7 ps, 0 pins over | both sign-off runs |
+| routing, DRC, LVS | pass | pass at both levels, 0 router violations | both sign-off runs |
+| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63%; first grid 0.69% and 0.67% | slice sign-off run, runs/pqd_slice_route.rst |
+| static IR drop, top | 1.6% a rail | VDD 1.21% (8.50 mV), VSS 1.04% (7.28 mV); first grid 1.94% and 1.41% | top sign-off run, runs/pqd_top_route.rst |
+| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.21%) x 1.25 = 2.39% | both sign-off runs |
+| power, workload at TT | | 222.1 mW, of which 197.4 mW in the eight slices | top sign-off run |
+| slice utilization | 53% | 50.97% | `make figures` |
+| channels between slices | at most 12 um | 9.94 um | `make figures` |
+| SLVT share | at most 32% | 0% at both levels | `make figures` |
+| hold buffers | a few percent of the cells | slice 267 of 23,732 (1.1%); top 3,829 of 23,251 (16.5%, open) | final databases |
+| scan shift and capture through all 40 chains | pass | SCAN PASS, every flop judged | `make scan` |
+| four-state reset check | pass | XCHECK PASS on the RTL and on the final netlists | `make ci`, `make xcheck-netlist` |
+| March C- on all 32 banks | pass | pass, the bench on the final netlists | both sign-off runs, gatesim |
+
+The figures through a bank (paths through it, its power and so the IR
+drop) rest on the bank's typical-only view and are estimates.
 
 ## Closed and open
 
 Closed: the interface manual, the specification and the review table; the
-reference model; the RTL of both levels at full size (LANES = 32), frozen;
-the self-checking testbench with its runs, coverage and mutants at both
-levels, with no surviving mutant; the slice's floorplan, clock tree, routing
-and repair after routing; the top's wells, trunk supplies, `tck` tree and
-trunk wiring rule; the flat timing script, which now reads every wire and
-stops on an unannotated one.
+reference model; the RTL of both levels at full size, frozen; the
+self-checking testbench with coverage and mutants at both levels; both
+levels' floorplans, power grids with their hot-spot work, clock trees,
+routing and repair after routing; both full sign-off runs; the flat
+figures across the hierarchy; the hand-off views (`make handoff
+handoff-signoff`).
 
-Open, with the reason for each (the pending file gives each figure):
+Open:
 
-- Slice slew: ten pins on one select fan-out net of the permutation
-  network, up to 16 ps over 320 ps. The repair after routing works on the
-  resizer's wire estimates, and three repairs each left a few such nets over.
-- Top hold repair: the top's tree is balanced on placement estimates, and
-  its long strip branches read up to 110 ps slower on the global route, so
-  hold repair adds about 7,500 buffers. Balancing the taps on global-route
-  parasitics is next.
-- Top routing: 16 M3 shorts and 32 M3 spacing faults against the rails'
-  via stacks in the spine and strip, which LVS sees as shorts too; the
-  router stops after its seventh iteration, since the next one ran out of
-  memory.
-- Top clock slew: 72.7 ps against 60 ps on 415 clock pins at TT, where the
-  gate-level sizing made cluster buffers weak to meet the latest cluster.
-- Top slew and hold: seven pins of long-wire buffers up to 477 ps, and
-  hold -1.6 ps on two `rst_n` endpoints in mode shift at FF.
-- The top's stages before routing read the slice's abstract from its global
-  route, whose implant obstructions differ from the final abstract's, so
-  the top's macro check fails until it is rebuilt from the final abstract.
-- The top's full sign-off run, DRC, the bench on its netlists, its timing
-  views and the flat figures of the closure runs were not run for this
-  landing.
-- The figures that rest on the banks' typical-only view (paths through a
-  bank, bank power, IR drop) are estimates.
+- The top carries 3,829 hold buffers, 16.5% of its cells, where a
+  production block carries a few percent. 2,287 of them sit between the
+  stream input ports and their input buffers and 561 before the T1
+  registers, since the stream inputs' minimum input delay is 0 at the mean
+  clock arrival,
+  as the specification's port budgets give it. A minimum that the fabric
+  guarantees would remove most of them; that is a figure for chip
+  integration to state.
+- Flat hold at FF keeps 1.2 ps, on `rec_idle` of slice 1 into the top's
+  `idle_q[1]`, where signoff with the slice's view reads 7.7 ps.
+- Release 1.0: the clean `make signoff` has not been run on the final
+  commit. A clean build of the slice from an empty build folder reproduced
+  its databases byte for byte through the clock tree stage; it was then
+  stopped.
 
 ## Use
 
@@ -119,8 +111,9 @@ check, the top's synthesis, and `signoff run --early` at both levels.
 | `make scan` | shift through all 40 chains of the final netlists |
 | `make xcheck`, `make xcheck-netlist` | the four-state reset check on the RTL and on the final netlists |
 
-A whole `make signoff` takes about three hours at eight threads, most of it
-in detailed routing.
+A whole `make signoff` takes about four and a half hours at eight threads,
+most of it in the top's detailed route and ECO stage; each level's
+`logs/runtime.txt` gives the time of every stage.
 
 The project needs the machine's installed tools: the `signoff` command
 (the sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
