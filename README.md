@@ -17,7 +17,8 @@ the project's own figures across the hierarchy meet every target of the
 requirements. The top's hold buffer count stays open (below). The RTL
 is frozen at commit `57ba397`. Release 1.0 is not declared yet: the clean
 `make signoff` from an empty build folder has not been run on the final
-commit. `signoff/pending` is empty.
+commit. `signoff/pending` is empty. The hand-off views and their manifest
+(`make handoff handoff-signoff`) were built at commit `ed4ec98`.
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ from `make top-final top-views` with the flow of commit `e958418` and
 (runs/pqd_top_clock_balance.rst). The flat figures come from `make figures
 scan xcheck-netlist` on the netlists and parasitics of those two runs, with
 the flat script of commit `5a47d5e`. The function checks come from `make
-ci` on a clean checkout of commit `15f0f9f` ("9 passed, 0 failed").
+ci` on a clean checkout of commit `ed4ec98` ("9 passed, 0 failed").
 
 | target | limit | measured | source |
 |---|---|---|---|
