@@ -30,7 +30,10 @@ from `make top-final top-views` with the flow of commit `e958418` and
 (runs/pqd_top_clock_balance.rst). The flat figures come from `make figures
 scan xcheck-netlist` on the netlists and parasitics of those two runs, with
 the flat script of commit `5a47d5e`. The function checks come from `make
-ci` on a clean checkout of commit `ed4ec98` ("9 passed, 0 failed").
+ci` on a clean checkout of commit `ed4ec98` ("9 passed, 0 failed"). Both
+levels were judged again in full on commit `7037c46`, on the same
+databases: SIGNOFF PASS for the slice (29 passed) and the top (30 passed,
+its figures equal to `runs/signoff.csv`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -77,8 +80,7 @@ Open:
   production block carries a few percent. 2,287 of them sit between the
   stream input ports and their input buffers and 561 before the T1
   registers, since the stream inputs' minimum input delay is 0 at the mean
-  clock arrival,
-  as the specification's port budgets give it. A minimum that the fabric
+  clock arrival, as the specification's port budgets give it. A minimum that the fabric
   guarantees would remove most of them; that is a figure for chip
   integration to state.
 - Flat hold at FF keeps 1.2 ps, on `rec_idle` of slice 1 into the top's
