@@ -358,6 +358,16 @@ figures:
 	  CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  scripts/figures.sh
 
+# hold on the top's inputs
+# The stream and credit inputs' hold slack at FF on the tree stage's
+# database, before repair, and the minimum input delay that would need none.
+.PHONY: input-hold
+input-hold: $(TOP_DIR)/4_1_cts.odb
+	mkdir -p $(TOP_DIR)/reports
+	DB=$< FUNC_SDC=$(TOP_FUNC_SDC) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF) OUT=$(TOP_DIR)/reports/input_hold.txt \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/input_hold.log -exit scripts/input_hold.tcl
+	cat $(TOP_DIR)/reports/input_hold.txt
+
 # unit pictures
 # The README's block picture and the slice run record's picture, drawn from
 # the final DEFs with each unit in a colour of its own.

@@ -147,6 +147,14 @@ registers, not from the ``clk`` pin. Every minimum is 0, so the chip's
 side of each path must meet hold on its own when its register is clocked
 at the block's mean arrival.
 
+With those minimums the top carries most of its hold buffers on the stream
+and credit inputs. At the tree stage, before repair, the stream inputs
+missed hold at FF by up to 61.6 ps and the credit inputs by up to 63.6 ps
+(``make input-hold``, run record Top input hold). A chip that guarantees
+80 ps of minimum delay outside these ports, counted from the same mean
+arrival, would leave every one of them above the flow's 10 ps hold margin
+without a buffer.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 12 16 32
