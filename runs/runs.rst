@@ -50,6 +50,6 @@ stage of commit ``e958418``, which balances the tree on extracted wires.
 It reads SIGNOFF PASS, with the slice's run repeated on commit ``15f0f9f``
 (same slice inputs), and every flat figure meets its target.
 
-``pqd_top_input_hold.rst`` reads the hold slack of the top's stream and
+The record Top input hold reads the hold slack of the top's stream and
 credit inputs at the tree stage of that run, before repair. It shows what
 minimum input delay outside those ports would spare their hold buffers.
