@@ -53,3 +53,7 @@ It reads SIGNOFF PASS, with the slice's run repeated on commit ``15f0f9f``
 The record Top input hold reads the hold slack of the top's stream and
 credit inputs at the tree stage of that run, before repair. It shows what
 minimum input delay outside those ports would spare their hold buffers.
+
+The record Release build holds one ``make signoff`` of commit ``d781328``
+from an empty build folder. It rebuilt the final databases of both levels
+byte for byte and gave every figure of the two last GDS rows again.

@@ -11,29 +11,26 @@ a cycle. March C- memory BIST on all 32 banks runs through an IEEE 1149.1 TAP.
 
 ![the block, units in colour](runs/pqd_top_units.png)
 
-Both levels are signed off. `signoff run` reads SIGNOFF PASS for
-`pqd_slice` and for `pqd_top` in full runs, both modes at SS, TT and FF, and
-the project's own figures across the hierarchy meet every target of the
-requirements. The top's hold buffer count stays open (below). The RTL
-is frozen at commit `57ba397`. Release 1.0 is not declared yet: the clean
-`make signoff` from an empty build folder has not been run on the final
-commit. `signoff/pending` is empty. The hand-off views and their manifest
-(`make handoff handoff-signoff`) were built at commit `ed4ec98`.
+Release 1.0 is commit `d781328`. A clean `make signoff` of that commit,
+from an empty build folder, reads SIGNOFF PASS for `pqd_slice` and for
+`pqd_top` in full runs, both modes at SS, TT and FF, and the project's own
+figures across the hierarchy meet every target of the requirements. The
+top's hold buffer count stays open (below). The RTL is frozen at commit
+`57ba397`. `signoff/pending` is empty.
 
 ## Targets and results
 
-The slice figures come from `signoff run signoff/pqd_slice.toml --record`
-on commit `15f0f9f`, whose slice inputs are those of the slice flow of
-commit `c3d52a1` (runs/pqd_slice_signoff_pass.rst). The top figures come
-from `make top-final top-views` with the flow of commit `e958418` and
-`signoff run signoff/pqd_top.toml --record` on that database
-(runs/pqd_top_clock_balance.rst). The flat figures come from `make figures
-scan xcheck-netlist` on the netlists and parasitics of those two runs, with
-the flat script of commit `5a47d5e`. The function checks come from `make
-ci` on a clean checkout of commit `ed4ec98` ("9 passed, 0 failed"). Both
-levels were judged again in full on commit `7037c46`, on the same
-databases: SIGNOFF PASS for the slice (29 passed) and the top (30 passed,
-its figures equal to `runs/signoff.csv`).
+Every figure below comes from the release build (run record Release
+build), `make -j2 THREADS=8 signoff` on a clean checkout of commit
+`d781328` with an empty build folder. The drops of the first grids, before
+the hot-spot work, come from the earlier runs named beside them. The
+release build reproduced byte for byte the databases of the slice's
+sign-off run (slice flow of commit `c3d52a1`, run record Slice sign-off
+run) and of the top's clock balance run (flow of commit `e958418`, run
+record Top clock balance run), whose records give the same figures. The
+function checks come from `make ci` on a clean checkout of commit
+`bec0174` ("9 passed, 0 failed"), which differs from the release only in
+documents and in the report target `make input-hold`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -49,8 +46,8 @@ its figures equal to `runs/signoff.csv`).
 | clock slew at TT | at most 60 ps | slice 57.9 ps, top 52.4 ps | both sign-off runs |
 | slew at SS | at most 320 ps | slice 316.9 ps, top 225.7 ps, 0 pins over | both sign-off runs |
 | routing, DRC, LVS | pass | pass at both levels, 0 router violations | both sign-off runs |
-| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63%; first grid 0.69% and 0.67% | slice sign-off run, runs/pqd_slice_route.rst |
-| static IR drop, top | 1.6% a rail | VDD 1.21% (8.50 mV), VSS 1.04% (7.28 mV); first grid 1.94% and 1.41% | top sign-off run, runs/pqd_top_route.rst |
+| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63%; first grid 0.69% and 0.67% | slice sign-off run, run record Slice to GDS |
+| static IR drop, top | 1.6% a rail | VDD 1.21% (8.50 mV), VSS 1.04% (7.28 mV); first grid 1.94% and 1.41% | top sign-off run, run record Top to GDS |
 | IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.21%) x 1.25 = 2.39% | both sign-off runs |
 | power, workload at TT | | 222.1 mW, of which 197.4 mW in the eight slices | top sign-off run |
 | slice utilization | 53% | 50.97% | `make figures` |
@@ -72,7 +69,7 @@ self-checking testbench with coverage and mutants at both levels; both
 levels' floorplans, power grids with their hot-spot work, clock trees,
 routing and repair after routing; both full sign-off runs; the flat
 figures across the hierarchy; the hand-off views (`make handoff
-handoff-signoff`).
+handoff-signoff`); the release build of release 1.0.
 
 Open:
 
@@ -80,15 +77,36 @@ Open:
   production block carries a few percent. 2,287 of them sit between the
   stream input ports and their input buffers and 561 before the T1
   registers, since the stream inputs' minimum input delay is 0 at the mean
-  clock arrival, as the specification's port budgets give it. A minimum that the fabric
-  guarantees would remove most of them; that is a figure for chip
-  integration to state.
+  clock arrival, as the specification's port budgets give it. At the tree
+  stage the stream and credit inputs missed hold at FF by up to 63.6 ps
+  (`make input-hold`, run record Top input hold). A minimum of 80 ps
+  outside those ports, if the chip guarantees it, would spare their
+  buffers. The integration notes give that figure.
 - Flat hold at FF keeps 1.2 ps, on `rec_idle` of slice 1 into the top's
   `idle_q[1]`, where signoff with the slice's view reads 7.7 ps.
-- Release 1.0: the clean `make signoff` has not been run on the final
-  commit. A clean build of the slice from an empty build folder reproduced
-  its databases byte for byte through the clock tree stage; it was then
-  stopped.
+- Code cleanups left in the release. The wire removal loop of the top's
+  ECO script repeats the one in the shared repair procedure, the removal
+  of unloaded cells is written three times in the flow scripts, the LEF
+  reading three times in the picture scripts, and the flat timing script
+  splits clock gates between the levels in a loop of its own. Each change
+  would alter a stage's inputs and so need another full build.
+
+## Release 1.0
+
+Release 1.0 is commit `d781328`. It holds the RTL of both levels, the
+testbench and reference model, the flow that takes both levels from the
+RTL to GDS and their hand-off views, the constraints of both modes, the
+signoff configurations, the project's own checks (flat timing, scan,
+four-state reset) and the documents. One `make signoff` of that commit
+from an empty build folder gives every figure of the table above (run
+record Release build). The hand-off package is built by `make handoff
+handoff-signoff` into `build/handoff`, with a manifest that names the
+commit of each file.
+
+What stays open is listed above: the top's hold buffer count, which needs
+a minimum input delay from the chip, the 1.2 ps of flat hold at FF, and
+the code cleanups. The banks have a typical-only timing view and 0.9 mW of
+assumed power, so every figure through a bank is an estimate.
 
 ## Use
 
@@ -110,13 +128,14 @@ check, the top's synthesis, and `signoff run --early` at both levels.
 | `make handoff-signoff` | adds the power-virus activity and the IR maps of both rails at both levels from the sign-off runs |
 | `make signoff` | everything above, `signoff run` on both levels, then `make figures scan xcheck-netlist handoff-signoff` |
 | `make unit-pictures` | the block and slice pictures with their units in colour, into `runs/` |
+| `make input-hold` | the top's input hold slack at FF before repair, into `build/pqd_top/reports` |
 | `make figures` | flat timing across the hierarchy, skew and insertion, utilization, channels and SLVT share, into `build/figures` |
 | `make scan` | shift through all 40 chains of the final netlists |
 | `make xcheck`, `make xcheck-netlist` | the four-state reset check on the RTL and on the final netlists |
 
-A whole `make signoff` takes about four and a half hours at eight threads,
-most of it in the top's detailed route and ECO stage; each level's
-`logs/runtime.txt` gives the time of every stage.
+A whole `make signoff` takes about four hours at eight threads (3 h 50 min
+in the release build), most of it in the top's detailed route and ECO
+stage. Each level's `logs/runtime.txt` gives the time of every stage.
 
 The project needs the machine's installed tools: the `signoff` command
 (the sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
