@@ -56,4 +56,5 @@ minimum input delay outside those ports would spare their hold buffers.
 
 The record Release build holds one ``make signoff`` of commit ``d781328``
 from an empty build folder. It rebuilt the final databases of both levels
-byte for byte and gave every figure of the two last GDS rows again.
+byte for byte and gave again every figure in the rows of the slice's
+sign-off run and the top's clock balance run.
