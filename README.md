@@ -88,8 +88,9 @@ Open:
   ECO script repeats the one in the shared repair procedure, the removal
   of unloaded cells is written three times in the flow scripts, the LEF
   reading three times in the picture scripts, and the flat timing script
-  splits clock gates between the levels in a loop of its own. Each change
-  would alter a stage's inputs and so need another full build.
+  splits clock gates between the levels in a loop of its own. They wait
+  for the next full build, since the release's scripts stay as they were
+  built, and the flow's changes would alter the inputs of its stages.
 
 ## Release 1.0
 
@@ -98,8 +99,8 @@ testbench and reference model, the flow that takes both levels from the
 RTL to GDS and their hand-off views, the constraints of both modes, the
 signoff configurations, the project's own checks (flat timing, scan,
 four-state reset) and the documents. One `make signoff` of that commit
-from an empty build folder gives every figure of the table above (run
-record Release build). The hand-off package is built by `make handoff
+from an empty build folder gives every figure of the table above but the
+first grids' drops (run record Release build). The hand-off package is built by `make handoff
 handoff-signoff` into `build/handoff`, with a manifest that names the
 commit of each file.
 
