@@ -75,8 +75,8 @@ runs before the hot-spot work. These are the ones that signoff and ``make figure
 
 .. code-block:: text
 
-   pqd_slice  setup_slack_ns=0.039819 hold_slack_ns=0.003185 power_mw=24.669 cell_area_um2=3061.2
-   pqd_top    setup_slack_ns=0.018082 hold_slack_ns=0.007699 power_mw=222.12 cell_area_um2=3647.7
+   pqd_slice  figures: ... cell_area_um2=3061.2 ... power_mw=24.669 ... setup_slack_ns=0.039819 hold_slack_ns=0.003185 ...
+   pqd_top    figures: ... cell_area_um2=3647.7 ... power_mw=222.12 ... setup_slack_ns=0.018082 hold_slack_ns=0.007699 ...
    func  SS  setup     18.1 ps  TNS       0.0 ps  hold     12.6 ps  TNS       0.0 ps  pass
    SS  insertion delay                      557.9 ps  at most 595.0 ps pass
    SS  skew                                  78.9 ps  at most 100.0 ps pass
@@ -84,8 +84,10 @@ runs before the hot-spot work. These are the ones that signoff and ``make figure
    SS  slice port registers from mean        31.1 ps  at most  40.0 ps pass
    slice  utilization        50.97 %   at most  53.00 %   pass
    top    channel_widest      9.94 um  at most  12.00 um  pass
-   ir_map: VDD worst 4.89 mV (slice), 8.50 mV (top)
-   ir_map: VSS worst 4.41 mV (slice), 7.28 mV (top)
+   ir_map: VDD worst 4.89 mV, build/handoff/pqd_slice/pqd_slice_ir_VDD.png
+   ir_map: VSS worst 4.41 mV, build/handoff/pqd_slice/pqd_slice_ir_VSS.png
+   ir_map: VDD worst 8.50 mV, build/handoff/pqd_top/pqd_top_ir_VDD.png
+   ir_map: VSS worst 7.28 mV, build/handoff/pqd_top/pqd_top_ir_VSS.png
 
 The flat timing, clock tree and floorplan reports of ``make figures`` equal
 those of the earlier runs byte for byte. The hand-off folder holds 34
@@ -97,7 +99,7 @@ Not checked
 -----------
 
 The DRC of each signoff run covers a random draw of windows (36 of the
-slice's 132), and the kit has no antenna rules and no LVS deck, so LVS
+slice's 132 and 265 of the top's 1,325), and the kit has no antenna rules and no LVS deck, so LVS
 traced metal and vias to the cells' pins. The build ran at eight threads.
 A build at another thread count was not made, and its detailed routes may
 differ.

@@ -20,6 +20,8 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``pqd_slice_signoff_pass.rst``
 ``pqd_top``    GDS, sign-off     +32.6    0        +2.1      0         0      3,636      3,653    ``pqd_top_signoff_pass.rst``
 ``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    ``pqd_top_clock_balance.rst``
+``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``release_build.rst``
+``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    ``release_build.rst``
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -55,6 +57,6 @@ credit inputs at the tree stage of that run, before repair. It shows what
 minimum input delay outside those ports would spare their hold buffers.
 
 The record Release build holds one ``make signoff`` of commit ``d781328``
-from an empty build folder. It rebuilt the final databases of both levels
-byte for byte and gave again every figure in the rows of the slice's
-sign-off run and the top's clock balance run.
+from an empty build folder, the two last rows. It rebuilt the final
+databases of both levels byte for byte and gave again every figure in the
+rows of the slice's sign-off run and the top's clock balance run.

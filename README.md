@@ -23,13 +23,14 @@ top's hold buffer count stays open (below). The RTL is frozen at commit
 Every figure below comes from the release build (run record Release
 build), `make -j2 THREADS=8 signoff` on a clean checkout of commit
 `d781328` with an empty build folder. The drops of the first grids, before
-the hot-spot work, come from the earlier runs named beside them. The
-release build reproduced byte for byte the databases of the slice's
+the hot-spot work, come from the earlier runs named beside them. A
+sign-off run in the source column is that level's `signoff run` in the
+release build. The release build reproduced byte for byte the databases of the slice's
 sign-off run (slice flow of commit `c3d52a1`, run record Slice sign-off
 run) and of the top's clock balance run (flow of commit `e958418`, run
 record Top clock balance run), whose records give the same figures. The
 function checks come from `make ci` on a clean checkout of commit
-`bec0174` ("9 passed, 0 failed"), which differs from the release only in
+`46f2332` ("9 passed, 0 failed"), which differs from the release only in
 documents and in the report target `make input-hold`.
 
 | target | limit | measured | source |
@@ -100,14 +101,10 @@ RTL to GDS and their hand-off views, the constraints of both modes, the
 signoff configurations, the project's own checks (flat timing, scan,
 four-state reset) and the documents. One `make signoff` of that commit
 from an empty build folder gives every figure of the table above but the
-first grids' drops (run record Release build). The hand-off package is built by `make handoff
-handoff-signoff` into `build/handoff`, with a manifest that names the
-commit of each file.
-
-What stays open is listed above: the top's hold buffer count, which needs
-a minimum input delay from the chip, the 1.2 ps of flat hold at FF, and
-the code cleanups. The banks have a typical-only timing view and 0.9 mW of
-assumed power, so every figure through a bank is an estimate.
+first grids' drops (run record Release build). `make handoff
+handoff-signoff` builds the hand-off package into `build/handoff`, with a
+manifest that names the commit of each file. What stays open is the list
+above.
 
 ## Use
 
