@@ -56,7 +56,7 @@ SLICE_RTL := $(addprefix rtl/,pqd_slice.sv pqd_issue.sv pqd_bank.sv pqd_scale_la
 SLICE_FUNC_SDC ?= constraints/pqd_slice.func.sdc
 SLICE_SHIFT_SDC ?= constraints/pqd_slice.shift.sdc
 SLICE_SETTINGS ?= flow/pqd_slice/settings.tcl
-SLICE_PLATFORM := flow/platform.tcl $(BANK_LIB) $(BANK_LEF)
+SLICE_PLATFORM := flow/platform.tcl flow/remove_unloaded.tcl $(BANK_LIB) $(BANK_LEF)
 SLICE_ENV = OUT_DIR=$(SLICE_DIR) IN_DIR=$(SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) \
   NETLIST=$(SLICE_DIR)/1_synth.v FUNC_SDC=$(SLICE_FUNC_SDC) VIEWS_SDC=$(SLICE_DIR)/pqd_slice.views.sdc
 slice_openroad = $(SLICE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \

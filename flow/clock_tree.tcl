@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] remove_unloaded.tcl]
+
 # Clock trees of both levels are built level by level. Every register hangs
 # on a clock gate or on a free cluster buffer (the gate level), and each
 # level above clusters the one below it, so that every register passes the
@@ -328,25 +330,6 @@ proc scan_exit {net port} {
   return ""
 }
 
-proc remove_unloaded {net} {
-  set loads 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads || [llength [$net getBTerms]] || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    return
-  }
-  set input [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  remove_unloaded $input
-}
-
 proc clock_crossings {flops} {
   set count 0
   for {set i 1} {$i < [llength $flops]} {incr i} {
@@ -417,7 +400,7 @@ proc reorder_scan_chain {chain scan_pattern synchronizer_first_stage} {
   foreach name [lsort -unique $released] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
-      remove_unloaded $net
+      remove_unloaded $net BUF*
     }
   }
   return [list [clock_crossings $flops] [clock_crossings $reordered]]

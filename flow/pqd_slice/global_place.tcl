@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. platform.tcl]
+source [file join [file dirname [info script]] .. remove_unloaded.tcl]
 source $::env(SETTINGS)
 
 read_db $::env(IN_DIR)/2_2_pdn.odb
@@ -51,33 +52,6 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc remove_dangling {net} {
-  set drivers {}
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    } else {
-      incr loads
-    }
-  }
-  if {$loads || [llength [$net getBTerms]] || [llength $drivers] != 1} {
-    return
-  }
-  set inst [[lindex $drivers 0] getInst]
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  foreach input [lsort -unique $inputs] {
-    remove_dangling $input
-  }
-}
-
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match ${scan_master}_ASAP7_75t_* [[$inst getMaster] getName]]} {
@@ -120,7 +94,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   $port connect $previous
   if {$tied ne "NULL"} {
-    remove_dangling $tied
+    remove_unloaded $tied
   }
   lappend lengths [llength $order]
 }

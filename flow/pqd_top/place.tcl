@@ -1,30 +1,9 @@
 read_db $::env(OUT_DIR)/2_2_pdn.odb
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/../remove_unloaded.tcl
 set block [ord::get_db_block]
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
-
-# nets whose loads are all gone, with the drivers that fed only them
-proc remove_unloaded {net} {
-  if {[llength [$net getBTerms]]} return
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} return
-  }
-  set inputs {}
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend inputs [$input getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-  }
-  odb::dbNet_destroy $net
-  foreach input [lsort -unique $inputs] {
-    remove_unloaded $input
-  }
-}
 
 # a bus bit's name carries escaped brackets when the netlist split the bus into single ports
 proc port_bit {bus index} {

@@ -11,7 +11,7 @@ SLICE_FINAL_LIB ?= $(SLICE_DIR)/pqd_slice_ss.lib
 SLICE_FINAL_LIB_FF ?= $(SLICE_DIR)/pqd_slice_ff.lib
 SLICE_FINAL_LATENCY ?= $(SLICE_DIR)/pqd_slice_ss.insertion.txt
 TOP_FUNC_SDC ?= constraints/pqd_top.func.sdc
-TOP_FLOW := flow/pqd_top/libraries.tcl
+TOP_FLOW := flow/pqd_top/libraries.tcl flow/remove_unloaded.tcl
 PYTHON_EXE ?= python3
 
 TOP_ENV = OUT_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/1_synth.v FUNC_SDC=$(TOP_FUNC_SDC) \
@@ -59,7 +59,7 @@ $(SLICE_LATENCY): $(SLICE_LIB)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/3_place.odb $(SLICE_LIB_FF) $(SLICE_LATENCY) FORCE
 	$(call stamp,$(TOP_DIR)/3_place.odb $(SLICE_LIB) $(SLICE_LIB_FF) $(SLICE_LATENCY) $(TOP_FUNC_SDC) flow/pqd_top/corners.tcl \
-	  flow/clock_tree.tcl flow/clock_arrival.tcl flow/pqd_top/cts.tcl,$(TOOL_VERSIONS))
+	  flow/remove_unloaded.tcl flow/clock_tree.tcl flow/clock_arrival.tcl flow/pqd_top/cts.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
 	$(call timed,$(call top_openroad,4_cts,cts),$(TOP_DIR),4_cts)
