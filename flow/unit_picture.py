@@ -10,6 +10,8 @@ import zlib
 
 from array import array
 
+from lef_sizes import read_lef_sizes
+
 UNITS = {
     "bank": ("banks", (150, 150, 150)),
     "bank_logic": ("bank wrappers", (90, 96, 110)),
@@ -94,18 +96,6 @@ GLYPHS = {
 
 def fail(message):
     sys.exit(f"unit_picture: {message}")
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        with open(path) as lef:
-            text = lef.read()
-        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
-            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            if size:
-                sizes[name] = (float(size.group(1)), float(size.group(2)))
-    return sizes
 
 
 def read_def(path):

@@ -1,11 +1,13 @@
 """Draws a placed DEF of the top as a PNG: the die, the slices, the top's cells and its pins."""
 
 import os
-import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from lef_sizes import read_lef_sizes
 
 
 def main():
@@ -23,11 +25,7 @@ def main():
     config.produce_special_routing = False
     config.produce_pins = True
     # LEF sizes: klayout draws no outline for cells whose LEF points to a GDS
-    sizes = {}
-    for path in lef_files:
-        with open(path) as lef:
-            for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", lef.read(), re.M | re.S):
-                sizes[name] = (float(width), float(height))
+    sizes = read_lef_sizes(lef_files)
     source = db.Layout()
     source.read(def_file, options)
     top = source.top_cell()

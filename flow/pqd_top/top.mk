@@ -50,7 +50,7 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/2_2_pdn.odb FORCE
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 	$(call timed,$(call top_openroad,3_place,place),$(TOP_DIR),3_place)
 
-$(TOP_DIR)/reports/3_place.png: $(TOP_DIR)/3_place.odb flow/pqd_top/picture.py
+$(TOP_DIR)/reports/3_place.png: $(TOP_DIR)/3_place.odb flow/pqd_top/picture.py flow/lef_sizes.py
 	$(PYTHON_EXE) flow/pqd_top/picture.py $(TOP_DIR)/3_place.def $@ \
 	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(SLICE_LEF)
