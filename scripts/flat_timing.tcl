@@ -368,25 +368,20 @@ if {$ideal_clocks || !$wired} {
 # Paths are grouped by where they start and end, at a port of the top, a
 # register of the top or a register of a slice, so that each group shows its
 # own worst setup and hold.
+# The timer counts no clock gate as a register, but a gate's enable is an
+# endpoint of its own, timed by a clock gating check. The gates join their
+# level's registers, so that paths into an enable have a group.
+set clock_gates [lmap cell [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $cell ref_name]]} continue
+  set cell
+}]
 set top_register_cells {}
 set slice_register_cells {}
-foreach cell [all_registers] {
+foreach cell [concat [all_registers] $clock_gates] {
   if {[string match u_slice_* [get_full_name $cell]]} {
     lappend slice_register_cells $cell
   } else {
     lappend top_register_cells $cell
-  }
-}
-# The timer counts no clock gate as a register, but a gate's enable is an
-# endpoint of its own, timed by a clock gating check. The gates join their
-# level's registers, so that paths into an enable have a group.
-foreach cell [get_cells -hierarchical *] {
-  if {[string match ICG* [get_property $cell ref_name]]} {
-    if {[string match u_slice_* [get_full_name $cell]]} {
-      lappend slice_register_cells $cell
-    } else {
-      lappend top_register_cells $cell
-    }
   }
 }
 set registers [concat $top_register_cells $slice_register_cells]
