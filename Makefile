@@ -368,6 +368,18 @@ input-hold: $(TOP_DIR)/4_1_cts.odb
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/input_hold.log -exit scripts/input_hold.tcl
 	cat $(TOP_DIR)/reports/input_hold.txt
 
+# hold buffers by class
+# The cells of each level's final database that hold repair added, classed
+# by where their chain of hold buffers starts and ends.
+.PHONY: hold-buffers
+hold_buffers = DB=$(1) OUT=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/hold_buffers.tcl > $(dir $(2))hold_buffers.log 2>&1 \
+  || { tail -n 20 $(dir $(2))hold_buffers.log; exit 1; }; cat $(2)
+
+hold-buffers: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	mkdir -p $(SLICE_DIR)/reports $(TOP_DIR)/reports
+	$(call hold_buffers,$(SLICE_DIR)/6_final.odb,$(SLICE_DIR)/reports/hold_buffers.txt)
+	$(call hold_buffers,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/reports/hold_buffers.txt)
+
 # unit pictures
 # The README's block picture and the slice run record's picture, drawn from
 # the final DEFs with each unit in a colour of its own.
