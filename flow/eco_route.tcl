@@ -26,7 +26,11 @@ proc eco_begin {} {
 # mode func, such as rst_n through the synchronizer's bypass. The full
 # reroute takes the clock nets up too, and moved hold in the slice by up to
 # 9 ps, which the margin covers.
-proc eco_repair {spef} {
+# Cells named in hold_cells are freed for a first hold repair alone. The
+# resizer takes one of them for every insertion, and in the top it left two
+# stream inputs unrepaired whose registers sit far from their input buffers,
+# so a second repair with buffers takes what is left.
+proc eco_repair {spef {hold_cells {}}} {
   set test_inputs [get_ports {scan_en scan_mode}]
 
   # slew and capacitance on extracted wires
@@ -52,6 +56,11 @@ proc eco_repair {spef} {
   read_spef $spef
   repair_timing -setup -setup_margin 2 -repair_tns 100
   unset_case_analysis $test_inputs
+  if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 12
+    set_dont_use $hold_cells
+  }
   repair_timing -hold -hold_margin 12
   set_case_analysis 0 $test_inputs
 }

@@ -3,17 +3,14 @@
 # trunk reaches its far slice pins up to 32 ps after the near ones, and the
 # strip's feed, which crosses the slice row on M7, reads earlier than its
 # estimate. Both leave the registers across the hierarchy spread over more
-# than the skew limit, so the ECO stage balances the extracted tree in two
-# steps.
+# than the skew limit, so the ECO stage balances the extracted tree.
 #
-# First every slice pin gets a buffer right under it, so that each branch
-# net drives four equal loads, and the top is routed and extracted again.
-# Buffers on some pins alone changed the branch nets' routes and moved the
-# other pins by up to 18 ps. Then delay stages go between each pin buffer
-# and its pin, and at the head of the spine's and strip's delay chains,
-# until the pins meet and each part's mean meets the slices' registers.
-# Those nets are a few microns long, so the timer, which reads them without
-# wires, measures them as they will be.
+# Every slice pin has a buffer right under it from the tree stage, so that
+# each branch net drives four equal loads. Delay stages go between each pin
+# buffer and its pin, and at the head of the spine's and strip's delay
+# chains, until the pins meet and each part's mean meets the slices'
+# registers. Those nets are a few microns long, so the timer, which reads
+# them without wires, measures them as they will be.
 source [file dirname [info script]]/../clock_arrival.tcl
 set delay_cell BUFx2_ASAP7_75t_L
 
@@ -89,19 +86,57 @@ proc part_pins {} {
   return $pins
 }
 
-# pin buffers
-proc add_pin_buffers {} {
-  set units [[ord::get_db_block] getDefUnits]
-  foreach iterm [slice_pins] {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[$box yMin] - 3 * $units}]
-    add_buffers $iterm 1 clock_pin_[[$iterm getInst] getName] $x $y
+# Stages are whole, so a group of arrivals is brought towards a common
+# arrival, chosen within two stages after the latest, for which the spread
+# left over is least. The result is the number of stages for each.
+proc stage_counts {arrivals stage} {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set best {}
+  set best_spread inf
+  for {set step 0} {$step <= 40} {incr step} {
+    set reference [expr {$latest + $step * $stage / 20.0}]
+    set counts [lmap value $arrivals {expr {max(0, round(($reference - $value) / $stage))}}]
+    set after [lmap value $arrivals count $counts {expr {$value + $count * $stage}}]
+    set spread [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]
+    if {$spread < $best_spread - 0.05} {
+      set best $counts
+      set best_spread $spread
+    }
   }
-  puts "clock balance: a buffer under each of [llength [slice_pins]] slice pins"
+  return $best
 }
 
-# delay stages after the pin buffers and at the chains' heads
+# register clock pins under a tap, through its gates and cluster buffers
+proc tap_registers {tap} {
+  set pins {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc part_taps {part} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^clock_${part}_tap_\\d+_\\d+$" [$inst getName]]} continue
+    set inst
+  }]]
+}
+
+# delay stages after the pin buffers, in front of the taps and at the
+# chains' heads
 proc trim_tree {} {
   global stage
 
@@ -116,24 +151,10 @@ proc trim_tree {} {
   puts [format "clock balance: stage delay %.1f ps over the spine's %d buffers" $stage $stages]
 
   # slice pins
-  # Stages are whole, so the pins are brought towards a common arrival,
-  # chosen within two stages after the latest pin, for which the spread
-  # left over is least.
   set pins [slice_pins]
   set before [lmap iterm $pins {arrival [[$iterm getInst] getName]/clk}]
   set latest [tcl::mathfunc::max {*}$before]
-  set best {}
-  set best_spread inf
-  for {set step 0} {$step <= 40} {incr step} {
-    set reference [expr {$latest + $step * $stage / 20.0}]
-    set counts [lmap value $before {expr {max(0, round(($reference - $value) / $stage))}}]
-    set after [lmap value $before count $counts {expr {$value + $count * $stage}}]
-    set spread [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]
-    if {$spread < $best_spread - 0.05} {
-      set best $counts
-      set best_spread $spread
-    }
-  }
+  set best [stage_counts $before $stage]
   foreach iterm $pins count $best {
     set location [[[[$iterm getNet] getFirstOutput] getInst] getLocation]
     add_buffers $iterm $count clock_trim_[[$iterm getInst] getName] {*}$location
@@ -145,6 +166,30 @@ proc trim_tree {} {
   puts [format "clock balance: slice pins spread over %.1f ps before, %.1f ps after" \
     [expr {$latest - [tcl::mathfunc::min {*}$before]}] \
     [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]]
+
+  # taps
+  # The tree stage sized the taps on placement estimates. On the extracted
+  # wires the taps at the far ends of a branch, which drive the longest
+  # wires, clock their registers up to 33 ps later at FF than the near
+  # ones, and the T1 registers under the late taps then need delay on every
+  # stream input. Stages go in front of each tap's buffer, where each one
+  # drives a load equal to the last, until the taps of a part meet.
+  foreach part {spine strip} {
+    set taps [part_taps $part]
+    set tap_before [lmap tap $taps {mean_arrival [tap_registers $tap]}]
+    set counts [stage_counts $tap_before $stage]
+    foreach tap $taps count $counts {
+      set front [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+      add_buffers [$front findITerm A] $count clock_trim_[string range [$tap getName] 6 end] {*}[$front getLocation]
+    }
+    set tap_after [lmap tap $taps {mean_arrival [tap_registers $tap]}]
+    foreach tap $taps value $tap_before count $counts new $tap_after {
+      puts [format "clock balance: %s registers at %.1f ps, %d stages, now %.1f ps" [$tap getName] $value $count $new]
+    }
+    puts [format "clock balance: %s taps spread over %.1f ps before, %.1f ps after" $part \
+      [expr {[tcl::mathfunc::max {*}$tap_before] - [tcl::mathfunc::min {*}$tap_before]}] \
+      [expr {[tcl::mathfunc::max {*}$tap_after] - [tcl::mathfunc::min {*}$tap_after]}]]
+  }
 
   # spine and strip
   set slice_insertion [string trim [read [open $::env(SLICE_LATENCY)]]]

@@ -100,6 +100,16 @@ foreach side {west east} sign {-1 1} {
   }
 }
 
+# pin buffers
+# A BUFx2 right under each slice pin makes every branch net drive four equal
+# loads. The ECO stage balances the pins on extracted wires by delay stages
+# behind these buffers, so the tree is routed with them from the start.
+foreach iterm $slice_pins {
+  set branch_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [trunk_buffer clock_pin_[[$iterm getInst] getName] [pin_x $iterm] $branch_net BUFx2_ASAP7_75t_L]
+}
+
 # register taps
 # The top's own registers sit in the spine and in the north strip, each part
 # a line across the whole row. Each part gets a tap above or below every
@@ -189,6 +199,21 @@ dict for {part part_taps} $taps {
     }
   }
   puts "clock: [llength [dict get $drivers $part]] gates and cluster buffers on [llength [dict get $tap_buffers $part]] taps in the $part"
+}
+
+# tap buffers
+# A BUFx2 in front of every tap makes each branch net drive equal small
+# loads, as the pin buffers do for the slice pins. The ECO stage then puts
+# delay stages in front of one tap without moving the others on its branch.
+dict for {part part_taps} $tap_buffers {
+  foreach tap $part_taps {
+    set input [$tap findITerm A]
+    set branch_net [$input getNet]
+    lassign [$tap getLocation] x y
+    $input disconnect
+    $input connect [trunk_buffer clock_tap_[string range [$tap getName] 6 end] [expr {$x / double($dbu)}] \
+      $branch_net BUFx2_ASAP7_75t_L [expr {$y / double($dbu)}]]
+  }
 }
 
 # tck
@@ -335,8 +360,9 @@ puts $file "delay buffers: $counts"
 close $file
 
 # repair after the tree
-# Setup is repaired at SS and hold at FF, with the port budgets counted from
-# the registers' mean arrival.
+# Setup is repaired at SS. Hold waits for the ECO stage, where the tree is
+# balanced on extracted wires: repaired here against the unbalanced tree,
+# the stream inputs took up to 63 ps of delay each that stayed in.
 # The gate clones load the enable and test enable nets further. The test
 # enable is held by case analysis, whose nets repair_design leaves alone, so
 # the case is lifted while the nets are repaired.
@@ -345,7 +371,6 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

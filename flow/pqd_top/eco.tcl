@@ -24,21 +24,30 @@ extract_and_report $rules $::env(OUT_DIR)/5_3_eco.before.spef
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # clock balance on the extracted wires
+# The tree stage put a buffer under every slice pin and in front of every
+# tap, so the routed tree is measured as built.
 eco_begin
 source [file dirname [info script]]/clock_balance.tcl
-add_pin_buffers
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-eco_route $reports/5_3_balance.drc.rpt -droute_end_iter 7
-extract_and_report $rules $::env(OUT_DIR)/5_3_eco.balanced.spef
-clock_report $reports/5_3_eco.balanced.clock.txt
-
-eco_begin
 trim_tree
-eco_repair $::env(OUT_DIR)/5_3_eco.balanced.spef
+clock_report $reports/5_3_eco.balanced.clock.txt
+write_db $::env(OUT_DIR)/5_3_eco.balanced.odb
+
+# Hold is repaired once, on the balanced tree, and may take the kit's delay
+# cells, which stay barred everywhere else.
+eco_repair $::env(OUT_DIR)/5_3_eco.before.spef {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The hold margin covers what the reroute below moves. Slacks at FF as the
+# repair left them are kept, to be set beside those after the reroute.
+proc hold_slacks {file_name} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set file [open $file_name w]
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 40 -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $file [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $file
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+hold_slacks $reports/5_3_eco.hold_repaired.txt
 eco_route $reports/5_3_eco.drc.rpt -droute_end_iter 7
 global_connect
 
@@ -48,4 +57,5 @@ write_db $::env(OUT_DIR)/5_3_eco.odb
 
 # figures after the repair
 extract_and_report $rules $::env(OUT_DIR)/5_3_eco.after.spef
+hold_slacks $reports/5_3_eco.hold_routed.txt
 clock_report $reports/5_3_eco.clock.txt
