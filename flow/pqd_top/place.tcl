@@ -162,6 +162,24 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# delay cells at the stream and credit inputs
+# These inputs' minimum delay is 0 at the mean clock arrival, and without
+# common clock path between the external launch and the capture register,
+# OCV alone takes about 29 ps of their hold at FF. Their port buffers are
+# therefore the kit's HB4xp67 delay cell, which adds about 39 ps at FF over
+# a BUFx2 and stays well within the setup budget of 400 ps outside.
+set delay_inputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(s_axis_|tile_credit)} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+      incr delay_inputs
+    }
+  }
+}
+puts "port buffers: $delay_inputs delay cells at the stream and credit inputs"
 repair_electrical
 
 # one tie cell near each load
