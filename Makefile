@@ -359,14 +359,22 @@ figures:
 	  scripts/figures.sh
 
 # hold on the top's inputs
-# The stream and credit inputs' hold slack at FF on the tree stage's
-# database, before repair, and the minimum input delay that would need none.
-.PHONY: input-hold
-input-hold: $(TOP_DIR)/4_1_cts.odb
-	mkdir -p $(TOP_DIR)/reports
-	DB=$< FUNC_SDC=$(TOP_FUNC_SDC) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF) OUT=$(TOP_DIR)/reports/input_hold.txt \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/input_hold.log -exit scripts/input_hold.tcl
-	cat $(TOP_DIR)/reports/input_hold.txt
+# The stream and credit inputs' hold slack at FF on the database that hold
+# repair starts from, and the minimum input delay that would need none. The
+# ECO stage writes its database after the balance and before repair, read
+# with the extracted wires of the detailed route and the final slice views.
+# input-hold-tree reads the tree stage's database on placement estimates.
+.PHONY: input-hold input-hold-tree
+input_hold = mkdir -p $(TOP_DIR)/reports && DB=$(1) SPEF=$(2) STAGE='$(3)' MARGIN=$(4) FUNC_SDC=$(TOP_FUNC_SDC) \
+  SLICE_LIB=$(5) SLICE_LIB_FF=$(6) OUT=$(TOP_DIR)/reports/$(7).txt \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(7).log -exit scripts/input_hold.tcl \
+  && cat $(TOP_DIR)/reports/$(7).txt
+
+input-hold: $(TOP_DIR)/5_3_eco.odb
+	$(call input_hold,$(TOP_DIR)/5_3_eco.balanced.odb,$(TOP_DIR)/5_3_eco.before.spef,ECO stage after the balance before repair,12,$(SLICE_FINAL_LIB),$(SLICE_FINAL_LIB_FF),input_hold)
+
+input-hold-tree: $(TOP_DIR)/4_1_cts.odb
+	$(call input_hold,$<,,tree stage before repair,10,$(SLICE_LIB),$(SLICE_LIB_FF),input_hold_tree)
 
 # hold buffers by class
 # The cells of each level's final database that hold repair added, classed

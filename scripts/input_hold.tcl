@@ -3,15 +3,19 @@ source [file join [file dirname [info script]] .. flow pqd_top corners.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M6
-estimate_parasitics -placement
+if {$::env(SPEF) eq ""} {
+  set_wire_rc -clock -layer M6
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(SPEF)
+}
 
 # hold slack of each input at FF
-# The tree stage's database is the one that hold repair starts from, so each
-# port's slack here is the delay that repair had to add behind it.
-set margin 10
+# The database is the one that hold repair starts from, so each port's slack
+# here is the delay that repair had to add behind it.
+set margin $::env(MARGIN)
 set file [open $::env(OUT) w]
-puts $file "input ports of the top at FF, tree stage before repair, minimum input delay as constrained"
+puts $file "input ports of the top at FF, $::env(STAGE), minimum input delay as constrained"
 puts $file "group    ports  worst    median   needed for $margin ps"
 foreach {group pattern} {stream {s_axis_tdata* s_axis_tkeep* s_axis_tvalid s_axis_tlast s_axis_tuser*} credit tile_credit*} {
   set slacks {}
@@ -36,5 +40,54 @@ foreach {group pattern} {stream {s_axis_tdata* s_axis_tkeep* s_axis_tvalid s_axi
     }
     puts $file [format "    +%2d ps  %4d" $extra $under]
   }
+}
+
+# every endpoint below the margin
+# Hold repair sees the checks of both modes at once, so the test inputs are
+# free here as they are there.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+proc endpoint_class {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  switch -glob -- $start {
+    s_axis_* { return "stream inputs" }
+    tile_credit* { return "credit inputs" }
+    scan_in* { return "scan shift" }
+    t1_* { return "from T1" }
+  }
+  if {[string match */SI $end] || [string match scan_out* $end]} {
+    return "scan shift"
+  }
+  foreach pin [list $start $end] {
+    set inst [lindex [split $pin /] 0]
+    if {[llength [get_cells -quiet $inst]] && [get_property [get_cells $inst] ref_name] eq "pqd_slice"} {
+      return "slice boundary"
+    }
+  }
+  return "other"
+}
+set classes {"stream inputs" "credit inputs" "from T1" "scan shift" "slice boundary" "other"}
+set slacks [dict create]
+foreach class $classes {
+  dict set slacks $class {}
+}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+  dict lappend slacks [endpoint_class $path] [get_property $path slack]
+}
+puts $file ""
+puts $file "endpoints below the $margin ps margin at FF, test inputs free, by class of path"
+puts $file "class            endpoints  worst    median   deficit"
+foreach class $classes {
+  set values [lsort -real [dict get $slacks $class]]
+  if {![llength $values]} {
+    puts $file [format "%-16s %9d" $class 0]
+    continue
+  }
+  set deficit 0.0
+  foreach value $values {
+    set deficit [expr {$deficit + $margin - $value}]
+  }
+  puts $file [format "%-16s %9d  %6.1f   %6.1f   %7.0f" $class [llength $values] [lindex $values 0] \
+    [lindex $values [expr {[llength $values] / 2}]] $deficit]
 }
 close $file
