@@ -172,15 +172,15 @@ proc trim_tree {} {
   # wires the taps at the far ends of a branch, which drive the longest
   # wires, clock their registers up to 33 ps later at FF than the near
   # ones, and the T1 registers under the late taps then need delay on every
-  # stream input. Stages go in front of each tap's buffer, where each one
-  # drives a load equal to the last, until the taps of a part meet.
+  # stream input. Stages go between each tap's buffer and the tap, so the
+  # branch nets keep their loads, until the taps of a part meet.
   foreach part {spine strip} {
     set taps [part_taps $part]
     set tap_before [lmap tap $taps {mean_arrival [tap_registers $tap]}]
     set counts [stage_counts $tap_before $stage]
     foreach tap $taps count $counts {
-      set front [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
-      add_buffers [$front findITerm A] $count clock_trim_[string range [$tap getName] 6 end] {*}[$front getLocation]
+      set tap_buffer [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+      add_buffers [$tap findITerm A] $count clock_trim_[string range [$tap getName] 6 end] {*}[$tap_buffer getLocation]
     }
     set tap_after [lmap tap $taps {mean_arrival [tap_registers $tap]}]
     foreach tap $taps value $tap_before count $counts new $tap_after {
