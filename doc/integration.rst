@@ -82,9 +82,11 @@ slice's registers and bank clock pins (specification, section Clock plan).
 The top's clock tree stage reads the slice part from the slice's SS timing
 view and puts chains of BUFx2 delay cells in front of the spine root and
 the strip feed until the top's own registers arrive with the slices'
-registers. After routing, the top's ECO stage balances the tree again on
-extracted wires, with a buffer under every slice pin and whole delay
-stages where the pins or the parts arrive early. The hierarchy then has one
+registers. Every slice pin has a BUFx2 right under it, and every tap of
+the top's own registers a BUFx2 in front of it. After routing, the top's
+ECO stage balances the tree again on extracted wires, with whole delay
+stages behind the buffers of the early pins and taps and at the heads of
+the parts' chains, and only then repairs hold. The hierarchy then has one
 mean arrival, from which every port budget counts.
 
 .. list-table::

@@ -689,10 +689,11 @@ Clock plan
 buffers about 130 um apart runs east in the spine to the row centre at
 x = 261 um. There the centre buffer feeds three roots. The slice root
 drives two branch buffers at the middles of the west and east halves of the
-row, and each branch drives the clock pins of its four slices, which sit at
-the middle of each slice's south edge. Every slice pin is therefore reached
-through the same five buffers, and at most two delay buffers that the
-balance after routing puts right under it. The spine root and the strip feed drive the
+row, and each branch drives a BUFx2 right under the clock pin of each of
+its four slices, which sit at the middle of each slice's south edge. Every
+slice pin is therefore reached through the same six buffers, and at most two
+delay buffers that the balance after routing puts between the pin buffer
+and the pin. The spine root and the strip feed drive the
 same arrangement of branches for the top's own registers. The strip feed
 climbs the middle channel, which has no rows, to the strip's root. Trunk,
 branch and root nets carry a non-default rule of double spacing at the
@@ -728,10 +729,29 @@ slice trunk is one net over about 115 um, whose far slice pins arrive up to
 faster than the M6 wire that the estimate assumes. The top's ECO stage
 therefore balances the tree again on the extracted wires before its repair.
 It measures the stage delay of the spine's BUFx2 chain, puts whole stages
-under the early slice pins so that the pins' spread is least, and lengthens
-or shortens the head of each part's chain until the part's mean meets the
-slices' registers. The new buffers are routed and the top is extracted
-again before the repair reads it.
+behind the pin buffers of the early slice pins so that the pins' spread is
+least, and lengthens or shortens the head of each part's chain until the
+part's mean meets the slices' registers. Within each part it brings the
+taps to a common arrival the same way, by whole stages between each tap
+and the BUFx2 that the tree stage puts in front of it. Since the pin and tap buffers
+are routed from the start, each branch net is measured as it stays, and
+the new stages sit on nets a few microns long, which the timer reads
+without wires.
+
+Hold is repaired once, in the ECO stage, on the balanced tree. The tree
+stage repairs setup only, because on its estimates the T1 registers at the
+west end of the spine arrive up to 63 ps after the mean at FF, and the
+delay that repair would put in front of them would stay after the balance.
+The hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which
+stay barred from every other repair and from the clock trees, and a second
+repair with buffers takes what the delay cells leave.
+
+The stream and credit inputs' minimum delay is 0 at the mean arrival, and
+no clock path is common to their external launch and their capture
+registers, so OCV alone takes about 29 ps of their hold at FF. Their port
+buffers are therefore HB4xp67 delay cells, about 39 ps slower at FF than
+a BUFx2 and well inside the 400 ps and 355 ps that the port budgets leave
+for setup.
 
 The insertion budget at SS is 270 ps from the port to a slice pin, 230 ps
 inside the slice and 95 ps of margin, which keeps insertion under 595 ps.
