@@ -22,6 +22,9 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    ``pqd_top_clock_balance.rst``
 ``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``release_build.rst``
 ``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    ``release_build.rst``
+``pqd_top``    ECO stage         +36.3             -35.8               0                 1,709    ``pqd_top_hold_repair.rst``, 1
+``pqd_top``    ECO stage         +33.2             -11.6               0                 1,662    ``pqd_top_hold_repair.rst``, 2
+``pqd_top``    ECO stage         +33.3             +3.3                0                 1,280    ``pqd_top_hold_repair.rst``, 3
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -60,3 +63,10 @@ The record Release build holds one ``make signoff`` of commit ``d781328``
 from an empty build folder, the two last rows. It rebuilt the final
 databases of both levels byte for byte and gave again every figure in the
 rows of the slice's sign-off run and the top's clock balance run.
+
+The record Top hold repair on the balanced tree holds the top's runs after
+release 1.0, with the flow that repairs hold once on the tree balanced
+after routing. Their figures come from the ECO stage's own extraction and
+report commands, at SS for setup and at either corner for hold, since
+they were not taken to sign-off. Their hold buffers are counted by ``make
+hold-buffers``'s script on the ECO stage's database.
