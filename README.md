@@ -16,7 +16,15 @@ from an empty build folder, reads SIGNOFF PASS for `pqd_slice` and for
 `pqd_top` in full runs, both modes at SS, TT and FF, and the project's own
 figures across the hierarchy meet every target of the requirements. The
 top's hold buffer count stays open (below). The RTL is frozen at commit
-`57ba397`. `signoff/pending` is empty.
+`57ba397`. `signoff/pending` holds one row of the project's own, the
+top's hold buffer count.
+
+Since release 1.0 the top's flow repairs hold once, in the ECO stage, on
+the clock tree balanced on extracted wires, with the kit's delay cells
+freed for that repair and delay cells as the stream and credit inputs'
+port buffers (run record Top hold repair on the balanced tree). Those
+runs were taken through the ECO stage and not signed off, so the figures
+below stay those of release 1.0.
 
 ## Targets and results
 
@@ -75,23 +83,32 @@ handoff-signoff`); the release build of release 1.0.
 Open:
 
 - The top carries 3,829 hold buffers, 16.5% of its cells, where a
-  production block carries a few percent. 2,287 of them sit between the
-  stream input ports and their input buffers and 561 before the T1
-  registers, since the stream inputs' minimum input delay is 0 at the mean
-  clock arrival, as the specification's port budgets give it. At the tree
-  stage the stream and credit inputs missed hold at FF by up to 63.6 ps
-  (`make input-hold`, run record Top input hold). A minimum of 80 ps
-  outside those ports, if the chip guarantees it, would spare their
-  buffers. The integration notes give that figure.
+  production block carries a few percent. Release 1.0 repaired hold at the
+  tree stage, against a tree that the ECO stage later balanced, and most
+  of its buffers sit on the stream and credit inputs, whose minimum input
+  delay is 0 at the mean clock arrival, as the specification's port
+  budgets give it. The flow on the main line repairs hold only on the
+  balanced tree. Its first two runs brought the count to 1,709 (8.1%) and
+  1,662 (7.9%) but ended with hold misses after the final reroute. The
+  third, with buffers in front of the taps from the tree stage and delay
+  cells as the stream and credit port buffers, ends its ECO stage at
+  1,280 of 20,801 cells (6.2%) with +33.3 ps of setup and +3.3 ps of hold
+  on its own extraction, in 2,496 s against release 1.0's 5,756 s. That
+  stays above the 5% target, and `signoff/pending` lists it: 693 of the
+  buffers sit on scan shift paths between clock clusters of the top's
+  row-long chains and 485 on stream inputs. None of the three runs went
+  to sign-off, so release 1.1 is not declared. A minimum of 80 ps outside
+  the stream and credit ports, if the chip guarantees it, would spare the
+  inputs' share (integration notes).
 - Flat hold at FF keeps 1.2 ps, on `rec_idle` of slice 1 into the top's
   `idle_q[1]`, where signoff with the slice's view reads 7.7 ps.
-- Code cleanups left in the release. The wire removal loop of the top's
-  ECO script repeats the one in the shared repair procedure, the removal
-  of unloaded cells is written three times in the flow scripts, the LEF
-  reading three times in the picture scripts, and the flat timing script
-  splits clock gates between the levels in a loop of its own. They wait
-  for the next full build, since the release's scripts stay as they were
-  built, and the flow's changes would alter the inputs of its stages.
+- The code cleanups that release 1.0 left are made on the main line:
+  unloaded cells are removed by one procedure for the tree builder and
+  both placement scripts, LEF sizes are read by one module for both
+  picture scripts, and the flat timing script classes clock gates in the
+  register loop. The wire removal loop of the top's ECO script went with
+  the extra reroute it served. The slice's databases and views rebuilt
+  with these changes equal release 1.0's byte for byte.
 
 ## Release 1.0
 
@@ -126,7 +143,9 @@ check, the top's synthesis, and `signoff run --early` at both levels.
 | `make handoff-signoff` | adds the power-virus activity and the IR maps of both rails at both levels from the sign-off runs |
 | `make signoff` | everything above, `signoff run` on both levels, then `make figures scan xcheck-netlist handoff-signoff` |
 | `make unit-pictures` | the block and slice pictures with their units in colour, into `runs/` |
-| `make input-hold` | the top's input hold slack at FF before repair, into `build/pqd_top/reports` |
+| `make input-hold` | the top's input hold slack at FF on the balanced tree before repair, and every endpoint below the repair's margin by class, into `build/pqd_top/reports` |
+| `make input-hold-tree` | the same on the tree stage's database and placement estimates |
+| `make hold-buffers` | each level's hold buffers by class, from its final database |
 | `make figures` | flat timing across the hierarchy, skew and insertion, utilization, channels and SLVT share, into `build/figures` |
 | `make scan` | shift through all 40 chains of the final netlists |
 | `make xcheck`, `make xcheck-netlist` | the four-state reset check on the RTL and on the final netlists |
