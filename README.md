@@ -102,11 +102,11 @@ Open:
   inputs' share (integration notes).
 - Flat hold at FF keeps 1.2 ps, on `rec_idle` of slice 1 into the top's
   `idle_q[1]`, where signoff with the slice's view reads 7.7 ps.
-- The code cleanups that release 1.0 left are made on the main line:
-  unloaded cells are removed by one procedure for the tree builder and
-  both placement scripts, LEF sizes are read by one module for both
-  picture scripts, and the flat timing script classes clock gates in the
-  register loop. The wire removal loop of the top's ECO script went with
+- Not yet in a release: the code cleanups that release 1.0 left, made on
+  the main line. Unloaded cells are removed by one procedure for the tree
+  builder and both placement scripts, LEF sizes are read by one module for
+  both picture scripts, and the flat timing script classes clock gates in
+  the register loop. The wire removal loop of the top's ECO script went with
   the extra reroute it served. The slice's databases and views rebuilt
   with these changes equal release 1.0's byte for byte.
 
