@@ -5,7 +5,10 @@ The top was taken through its ECO stage three times, the first and third
 from its placement and the second from the first one's detailed route,
 each on the same slice, whose final database and views equal those of
 release 1.0 byte for byte (SHA-256 of ``6_final.odb``, ``6_final.v``, the
-abstract and the three timing views). Each run read eight threads. The RTL
+abstract and the three timing views). Each run read eight threads. The
+first two ran on working states of the flow that were not committed as
+they stood; the third ran the flow of commit ``bcbadb2``, which the main
+line keeps. The RTL
 is that of commit ``57ba397``. Every figure through a bank rests on the
 bank's typical-only view and is an estimate.
 
