@@ -7,8 +7,8 @@ each on the same slice, whose final database and views equal those of
 release 1.0 byte for byte (SHA-256 of ``6_final.odb``, ``6_final.v``, the
 abstract and the three timing views). Each run read eight threads. The
 first two ran on working states of the flow that were not committed as
-they stood; the third ran the flow of commit ``bcbadb2``, which the main
-line keeps. The RTL
+they stood; the third ran the flow of commit ``bcbadb2``, whose scripts the
+main line keeps apart from two comments corrected after the run. The RTL
 is that of commit ``57ba397``. Every figure through a bank rests on the
 bank's typical-only view and is an estimate.
 

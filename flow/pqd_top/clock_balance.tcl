@@ -5,11 +5,12 @@
 # estimate. Both leave the registers across the hierarchy spread over more
 # than the skew limit, so the ECO stage balances the extracted tree.
 #
-# Every slice pin has a buffer right under it from the tree stage, so that
-# each branch net drives four equal loads. Delay stages go between each pin
-# buffer and its pin, and at the head of the spine's and strip's delay
-# chains, until the pins meet and each part's mean meets the slices'
-# registers. Those nets are a few microns long, so the timer, which reads
+# Every slice pin has a buffer right under it and every tap a buffer in
+# front of it from the tree stage, so that each branch net drives equal
+# loads. Delay stages go between each pin buffer and its pin, between each
+# tap buffer and its tap, and at the head of the spine's and strip's delay
+# chains, until the pins meet, the taps of each part meet and each part's
+# mean meets the slices' registers. Those nets are a few microns long, so the timer, which reads
 # them without wires, measures them as they will be.
 source [file dirname [info script]]/../clock_arrival.tcl
 set delay_cell BUFx2_ASAP7_75t_L

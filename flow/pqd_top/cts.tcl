@@ -204,7 +204,8 @@ dict for {part part_taps} $taps {
 # tap buffers
 # A BUFx2 in front of every tap makes each branch net drive equal small
 # loads, as the pin buffers do for the slice pins. The ECO stage then puts
-# delay stages in front of one tap without moving the others on its branch.
+# delay stages between a tap and its buffer without moving the others on
+# its branch.
 dict for {part part_taps} $tap_buffers {
   foreach tap $part_taps {
     set input [$tap findITerm A]
