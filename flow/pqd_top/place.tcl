@@ -93,8 +93,11 @@ foreach row [$block getRows] {
 
 # top chains
 # eight chains on scan_in[39:32], whose ports are on the west edge. Chain k runs east through
-# the k-th of eight equal horizontal bands of the spine's flops and back west through the k-th
-# band of the strip's, so that both of its port wires stay at the west end
+# the k-th of eight equal stretches of the spine's flops, taken from west to east, and back
+# west through the k-th stretch of the strip's. A chain so stays among a few dozen of the
+# 312 clock clusters, where a horizontal band met every cluster of the row, and the tree
+# stage's reordering leaves fewer shift paths between clusters for hold repair. The port
+# wires run from the west edge to each chain's stretch
 set spine {}
 set strip {}
 foreach inst $chain_registers {
@@ -105,8 +108,8 @@ foreach inst $chain_registers {
     lappend strip [list $inst $x $y]
   }
 }
-set spine [lsort -integer -index 2 $spine]
-set strip [lsort -integer -index 2 $strip]
+set spine [lsort -integer -index 1 $spine]
+set strip [lsort -integer -index 1 $strip]
 set chain_count 8
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order {}
