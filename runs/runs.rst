@@ -25,6 +25,8 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    ECO stage         +36.3             -35.8               0                 1,709    ``pqd_top_hold_repair.rst``, 1
 ``pqd_top``    ECO stage         +33.2             -11.6               0                 1,662    ``pqd_top_hold_repair.rst``, 2
 ``pqd_top``    ECO stage         +33.3             +3.3                0                 1,280    ``pqd_top_hold_repair.rst``, 3
+``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``release_1_1_candidate.rst``
+``pqd_top``    GDS, sign-off     +33.3    0        +7.1      0         0      3,523      1,280    ``release_1_1_candidate.rst``
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -70,3 +72,9 @@ after routing. Their figures come from the ECO stage's own extraction and
 report commands, at SS for setup and at either corner for hold, since
 they were not taken to sign-off. Their hold buffers are counted by ``make
 hold-buffers``'s script on the ECO stage's database.
+
+The record Release 1.1 candidate build holds one ``make signoff`` of
+commit ``9623379`` from an empty build folder, the two rows after the hold
+repair runs. The slice read SIGNOFF PASS. The top passed every check but
+``record``, since the commit had not renewed the recorded figures after
+its cell area fell, and so it is not signed off.
