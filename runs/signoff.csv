@@ -23,16 +23,16 @@ pqd_top,bench_latency_cycles,9
 pqd_top,bench_virus_from_ns,277
 pqd_top,bench_virus_to_ns,2055
 pqd_top,bench_weights_per_cycle,256
-pqd_top,cell_area_um2,3647.68
+pqd_top,cell_area_um2,3473.22
 pqd_top,core_area_um2,127997
 pqd_top,die_area_um2,130500
 pqd_top,excepted_endpoints,595
 pqd_top,exceptions,23
-pqd_top,hold_slack_ns,0.007699
+pqd_top,hold_slack_ns,0.006133
 pqd_top,max_delays_ns,2.88889
 pqd_top,period_ns,0.888889
-pqd_top,power_mw,222.12
-pqd_top,setup_slack_ns,0.018082
+pqd_top,power_mw,219.966
+pqd_top,setup_slack_ns,0.031823
 pqd_top,synth_cells,15137
 pqd_top,timed_endpoints,30000
-pqd_top,wire_length_um,189787
+pqd_top,wire_length_um,187039
