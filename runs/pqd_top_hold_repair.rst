@@ -1,14 +1,16 @@
 Top hold repair on the balanced tree
 ====================================
 
-The top was taken through its ECO stage three times, the first and third
-from its placement and the second from the first one's detailed route,
-each on the same slice, whose final database and views equal those of
-release 1.0 byte for byte (SHA-256 of ``6_final.odb``, ``6_final.v``, the
-abstract and the three timing views). Each run read eight threads. The
-first two ran on working states of the flow that were not committed as
-they stood; the third ran the flow of commit ``bcbadb2``, whose scripts the
-main line keeps apart from two comments corrected after the run. The RTL
+The top was taken through its ECO stage four times, the first, third and
+fourth from its placement and the second from the first one's detailed
+route, each on the same slice, whose final database and views equal those
+of release 1.0 byte for byte (SHA-256 of ``6_final.odb``, ``6_final.v``,
+the abstract and the three timing views). Each run read eight threads.
+The first two ran on working states of the flow that were not committed as
+they stood. The third ran the flow of commit ``bcbadb2``, whose scripts
+commit ``9623379`` keeps apart from two comments corrected after the run.
+The fourth ran the flow of commit ``47df33e`` and went on to GDS, the
+top's views and a full signoff run of the top. The RTL
 is that of commit ``57ba397``. Every figure through a bank rests on the
 bank's typical-only view and is an estimate.
 
@@ -242,23 +244,182 @@ port buffer alone does not cover.
      - 693
      - 91
      - 1,280
+   * - attempt 4
+     - 472
+     - 8
+     - 0
+     - 152
+     - 90
+     - 722
 
 No run put a hold buffer on the slice boundary.
 
-==============================  ============  =========  =========  =========
-Figure                          release 1.0   attempt 1  attempt 2  attempt 3
-==============================  ============  =========  =========  =========
-hold buffers                    3,829         1,709      1,662      1,280
-cells                           23,251        21,136     21,160     20,801
-hold buffers, share of cells    16.5%         8.1%       7.9%       6.2%
-ECO stage                       5,756 s       3,099 s    2,908 s    2,496 s
-detailed route stage            2,255 s       2,483 s    2,483 s    2,079 s
-setup after the ECO stage       +18.1 ps      +36.3 ps   +33.2 ps   +33.3 ps
-hold after the ECO stage        +7.7 ps       -35.8 ps   -11.6 ps   +3.3 ps
-==============================  ============  =========  =========  =========
+==============================  ============  =========  =========  =========  =========
+Figure                          release 1.0   attempt 1  attempt 2  attempt 3  attempt 4
+==============================  ============  =========  =========  =========  =========
+hold buffers                    3,829         1,709      1,662      1,280      722
+cells                           23,251        21,136     21,160     20,801     20,278
+hold buffers, share of cells    16.5%         8.1%       7.9%       6.2%       3.6%
+ECO stage                       5,756 s       3,099 s    2,908 s    2,496 s    2,010 s
+detailed route stage            2,255 s       2,483 s    2,483 s    2,079 s    2,282 s
+setup after the ECO stage       +18.1 ps      +36.3 ps   +33.2 ps   +33.3 ps   +31.8 ps
+hold after the ECO stage        +7.7 ps       -35.8 ps   -11.6 ps   +3.3 ps    +6.2 ps
+==============================  ============  =========  =========  =========  =========
 
 Release 1.0's setup and hold are signoff's, the others the ECO stage's
-own. Attempt 2 reused attempt 1's detailed route.
+own. Attempt 2 reused attempt 1's detailed route. Attempt 4's detailed
+route shared the cores with the candidate build's top route, whose same
+route as attempt 3's took 2,245 s there against 2,079 s. Its signoff figures
+follow in its own section.
+
+Attempt 4, chains by stretch
+----------------------------
+
+Attempt 3 left the scan shift paths as the largest class. Placement
+stitched each of the top's eight chains east through one of eight
+horizontal bands of the spine's flops and back west through a band of
+the strip's. A band that long meets 139 to 258 of the top's 312 clock
+clusters, so even after the tree stage reorders each chain by cluster, the
+chains cross between clusters 1,516 times. Such a hop launches on one tap
+and captures on another, without the common clock path of a hop inside a
+cluster, and needs delay.
+
+Placement now gives chain k the k-th of eight stretches of the row, each
+with an equal share of the spine's flops taken from west to east, and
+the same share of the strip's. Each chain still holds 746 or 747 flops.
+Its port wires run from the west edge to its stretch. Before the run, a
+count in a side session, on attempt 3's tree stage database, put the crossings at 355 for
+stretches against 1,600 for bands, with 41 to 51 clusters a chain. The
+tree stage then read:
+
+.. code-block:: text
+
+   scan chains: 3603 shift paths between clock clusters before reordering, 356 after
+
+At the tree stage, at its 10 ps margin (``make input-hold-tree``), the
+scan shift endpoints below the margin fell from attempt 3's 283 to 48, and
+their deficit from 1,633 ps to 277 ps.
+
+.. code-block:: text
+
+   class            endpoints  worst    median   deficit
+   stream inputs          470   -14.9      0.1      4827
+   credit inputs            8   -27.7    -16.1       232
+   from T1                 82      3.7      9.2        87
+   scan shift              48    -48.9      6.5       277
+   slice boundary         236      4.6      8.8       338
+   other                    8      0.0      5.8        48
+
+Placement's wire length rose from 154,007 um to 167,957 um, since the
+chains are stitched by x alone until the tree stage reorders them, and its
+repair added 1,072 buffers against 1,026 for the longer port wires. After
+the detailed route the wire length was 186,903 um against 187,251 um, with
+no violation. The ECO stage's balance put one stage more into the spine
+than in attempt 3 (548.1 ps against 534.1 ps at SS), and before the
+repair the stream inputs read worse at the 12 ps margin:
+
+.. code-block:: text
+
+   group    ports  worst    median   needed for 12 ps
+   stream     580   -26.1     -2.0     38.1
+   credit       8   -24.8    -15.6     36.8
+   class            endpoints  worst    median   deficit
+   stream inputs          494   -26.1     -4.0      7881
+   credit inputs            8   -24.8    -15.6       224
+   from T1                222    -6.6     10.2      1067
+   scan shift             150    -46.3      9.5       751
+   slice boundary           0
+   other                    8     -1.8      3.9       79
+
+The delay-cell pass repaired all but eight endpoints, and the buffer pass
+took those with nine cells. The reroute moved no endpoint's hold by more
+than 8.5 ps.
+
+.. code-block:: text
+
+   class          endpoints  median 1st pct   worst
+   T1 inputs             51    -1.6    -8.5    -8.5
+   other                911     0.4    -4.3    -5.9
+   scan inputs         5722    -0.0    -2.3    -4.1
+   slice inputs          43     8.1     3.5     3.5
+   strip inputs           1     6.1     6.1     6.1
+
+The top holds 722 hold buffers in 20,278 cells (3.6%), 152 of them on
+scan shift paths against 693, and the stream inputs' 472 are now the
+largest class. The ECO stage took 2,010 s. Its own extraction reads
++31.8 ps of setup and +6.2 ps of hold.
+
+.. image:: pqd_top_hold_repair_4.png
+   :width: 500
+
+The picture shows the fourth run's ECO stage database, drawn by
+``flow/pqd_top/picture.py`` from a DEF written out of it.
+
+Attempt 4 to sign-off
+---------------------
+
+The fourth run's top went on through the final stage and its three views,
+and ``signoff run signoff/pqd_top.toml --record`` judged it in full from
+the project's root, beside the slice of the candidate build, whose own run
+read SIGNOFF PASS. That slice's database and views are the ones the top
+was built against, byte for byte, and its GDS differs only in its time
+stamps. The run renewed the top's rows of ``runs/signoff.csv``, so its
+record check wrote the figures and compared none.
+
+.. code-block:: text
+
+   SIGNOFF PASS pqd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup/func/SS   0.031823 ns, t1_keep[7]$_DFF_P_/QN to u_lane_queue_0/g_entry[3].u_clock_gate.u_icg/ENA
+   hold/func/FF    0.006133 ns, s_axis_tdata[6] to t1_data[6]$_DFF_P_/D
+   drop/VDD        1.1917 % (at most 1.6), 8.34 mV at output1706 (487.161, 248.13)
+   drop/VSS        1.0331 % (at most 1.6), 7.23 mV at output1388 (417.015, 248.4)
+
+``make figures`` read the netlists and parasitics of both signoff runs,
+``make scan`` and ``make xcheck-netlist`` the final netlists, and ``make
+hold-buffers`` the final database. The table sets the fourth run beside
+the candidate build, whose top is the third run's flow taken to sign-off.
+
+=================================  ==========================  ==========================
+Figure                             candidate build             attempt 4
+=================================  ==========================  ==========================
+top hold buffers                   1,280 of 20,801 (6.2%)      722 of 20,278 (3.6%)
+  stream and credit inputs         485 and 8                   472 and 8
+  scan shift                       693                         152
+  before T1 and other              3 and 91                    0 and 90
+top cell area                      3,522.8 um2                 3,473.2 um2
+power at TT, whole block           220.3 mW                    220.0 mW
+power outside the slices           23.0 mW                     22.6 mW
+top repair after routing           2,541 s                     2,010 s
+top setup, func SS, TT, FF         +33.3, +181.9, +233.3 ps    +31.8, +190.4, +242.0 ps
+top setup, shift SS                +675.5 ps                   +675.7 ps
+top hold, SS, TT, FF, both modes   +21.7, +16.8, +7.1 ps       +16.4, +14.2, +6.1 ps
+flat setup, func SS                +33.3 ps                    +31.8 ps
+flat hold, SS and FF               +9.3, +3.2 ps               +3.9, +3.2 ps
+top slew, SS                       234.4 ps                    240.4 ps
+top clock slew, TT                 48.9 ps                     48.7 ps
+insertion across the hierarchy     563.4 ps                    562.8 ps
+skew across the hierarchy, SS, FF  85.9, 81.9 ps               80.8, 73.2 ps
+top port registers from mean, SS   13.4 ps                     15.3 ps
+top static drop, VDD and VSS       1.20% (8.37 mV), 1.04%      1.19% (8.34 mV), 1.03%
+router violations                  0                           0
+scan and four-state check          SCAN PASS, XCHECK PASS      SCAN PASS, XCHECK PASS
+=================================  ==========================  ==========================
+
+The flat hold at SS moved to the paths from the slices into the top's
+registers, 3.9 ps from ``fail[3]`` of slice 5 into ``fail_q[23]``. The
+worst flat hold stays at 3.2 ps at FF, inside slice 3 on the same layout
+table path as the slice's own run. The IR maps of this run are
+``pqd_top_hold_repair_4_ir_vdd.png`` and ``pqd_top_hold_repair_4_ir_vss.png``,
+with the same worst points as the candidate build.
+
+.. code-block:: text
+
+   func  SS    slice to top registers     setup    360.9 ps  hold      3.9 ps
+   func  SS      hold  u_slice_5/u_bist/fail[3]$_SDFF_PP0_/QN to fail_q[23]$_DFF_P_/D
+   func  FF  setup    242.0 ps  TNS       0.0 ps  hold      3.2 ps  TNS       0.0 ps  pass  propagated clocks, parasitics from SPEF
+   SS  insertion delay                      562.8 ps  at most 595.0 ps pass
+   SS  skew                                  80.8 ps  at most 100.0 ps pass
+   SS  top port registers from mean          15.3 ps  at most  40.0 ps pass
 
 Clocking T1 before the mean
 ---------------------------
@@ -296,12 +457,15 @@ compared by ``scripts/hold_drift.py``).
 Not checked
 -----------
 
-None of the three runs went past its ECO stage: no final database, GDS,
-timing views, sign-off run, flat figures, scan or four-state check was
-made from them, and their cell area and power were not read. Their setup
-and hold figures come from the ECO stage's own extraction, not from
-signoff. The swap of port buffers in attempt 2's database was a reading
-in a side session, not a run of the flow. Release 1.0's final netlist was
-not classed by ``make hold-buffers`` in this work, so its buffers are
-given by class only as its tree stage and the earlier records give them.
-Every run read eight threads.
+None of the first three runs went past its ECO stage as a run of its
+own, and their cell area and power were not read there. The third run's
+flow went on to sign-off in the run record Release 1.1 candidate build,
+whose top ECO stage database equals the third run's byte for byte. The
+fourth run's top went to GDS and a full signoff run, on a build folder
+that held the slice and the top's earlier stages, not from an empty one,
+so no clean ``make signoff`` of commit ``47df33e`` has been made. The
+swap of port buffers in attempt 2's database was a reading in a side
+session, not a run of the flow. Release 1.0's final netlist was not
+classed by ``make hold-buffers``, so its buffers are given by class only
+at detailed route (run record Release 1.1 candidate build). Every run read
+eight threads.

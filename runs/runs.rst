@@ -27,6 +27,8 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    ECO stage         +33.3             +3.3                0                 1,280    ``pqd_top_hold_repair.rst``, 3
 ``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``release_1_1_candidate.rst``
 ``pqd_top``    GDS, sign-off     +33.3    0        +7.1      0         0      3,523      1,280    ``release_1_1_candidate.rst``
+``pqd_top``    ECO stage         +31.8             +6.2                0                 722      ``pqd_top_hold_repair.rst``, 4
+``pqd_top``    GDS, sign-off     +31.8    0        +6.1      0         0      3,473      722      ``pqd_top_hold_repair.rst``, 4
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -78,3 +80,9 @@ commit ``9623379`` from an empty build folder, the two rows after the hold
 repair runs. The slice read SIGNOFF PASS. The top passed every check but
 ``record``, since the commit had not renewed the recorded figures after
 its cell area fell, and so it is not signed off.
+
+The fourth run of the record Top hold repair on the balanced tree, the
+two last rows, stitches the top's chains by stretches of the row (flow of
+commit ``47df33e``). Its top went on to GDS and a full signoff run, which
+read SIGNOFF PASS and renewed the top's recorded figures, on the slice of
+the candidate build. It was not a clean build.
