@@ -99,36 +99,36 @@ mean arrival, from which every port budget counts.
      - Measured at FF
    * - Top part, ``clk`` pin to the slice clock pins, mean
      - 270 ps
-     - 284.9 ps
-     - 194.7 ps
+     - 290.1 ps
+     - 199.0 ps
    * - Slice part, slice clock pin to its latest register, largest copy
      - 
      - 267.5 ps
-     - 184.7 ps
+     - 184.6 ps
    * - Slice part, mean of the slice's registers and bank clock pins
      - 230 ps
      - 233.4 ps
      - 150.6 ps
    * - Top's own registers (spine and north strip), mean arrival
      - equal to the slices' registers
-     - 504.2 ps
-     - 324.6 ps
+     - 514.9 ps
+     - 329.5 ps
    * - Insertion across the hierarchy, latest sink
      - at most 595 ps
-     - 557.9 ps
-     - 382.8 ps
+     - 562.8 ps
+     - 387.7 ps
    * - Skew across all registers and bank clock pins
      - at most 100 ps
-     - 78.9 ps
-     - 82.1 ps
+     - 80.8 ps
+     - 73.2 ps
 
 The top part, the insertion and the skew come from the flat timing of the
 hierarchy (``make figures``) on the netlists and parasitics of both levels'
-sign-off runs, with the mean of early and late arrival at each pin. The
-slice's mean comes from its own sign-off run, and the top's mean from the
-top's. The top part runs 15 ps over its plan, since the balance puts a
-buffer and up to one trim stage under each slice pin; the slice part and
-the margin absorb it.
+sign-off runs, with the mean of early and late arrival at each pin, in the
+fourth run of the run record Top hold repair on the balanced tree. The
+slice's mean comes from its own sign-off run. The top part runs 20 ps over
+its plan, since every slice pin has a buffer under it and the balance may
+add stages behind it. The slice part and the margin absorb it.
 
 The top's Liberty views carry the insertion inside their arcs, so a chip
 timed with them needs no separate latency figure. The chip balances its own
@@ -149,13 +149,14 @@ registers, not from the ``clk`` pin. Every minimum is 0, so the chip's
 side of each path must meet hold on its own when its register is clocked
 at the block's mean arrival.
 
-With those minimums the top carries most of its hold buffers on the stream
-and credit inputs. At the tree stage, before repair, the stream inputs
-missed hold at FF by up to 61.6 ps and the credit inputs by up to 63.6 ps
-(``make input-hold``, run record Top input hold). A chip that guarantees
-80 ps of minimum delay outside these ports, counted from the same mean
-arrival, would leave every one of them above the flow's 10 ps hold margin
-without a buffer.
+With those minimums the stream and credit inputs carry most of the top's
+hold buffers. The top repairs hold once, after its ECO stage has balanced
+the tree on extracted wires, with a margin of 12 ps. Before that repair
+the worst stream input reads -26.1 ps of hold slack at FF and the worst
+credit input -24.8 ps (``make input-hold``, run record Top hold repair on
+the balanced tree, fourth run). A chip that guarantees 40 ps of minimum
+delay outside these ports, counted from the same mean arrival, would leave
+every one of them above that margin without a hold buffer.
 
 .. list-table::
    :header-rows: 1

@@ -647,7 +647,10 @@ The flow swaps every flop on a scan chain to the ``SDFHx1`` of its
 threshold voltage, which has only a QN output, so each stage inverts. A
 chain of ``n`` flops passes the shifted pattern inverted when ``n`` is odd,
 and the scan flush expects that. Chains are stitched by location after
-global placement. Once the clock tree is built, each chain keeps its flops
+global placement. Each of the top's chains takes one of eight stretches of
+the row, an equal share of the spine's flops from west to east and of the
+north strip's back west, so that it meets only the clock clusters of its
+stretch. Once the clock tree is built, each chain keeps its flops
 and is reordered so that the flops of one clock gate or cluster buffer
 follow one another, and a shift path crosses from one clock cluster to
 another only once a cluster.

@@ -14,58 +14,62 @@ a cycle. March C- memory BIST on all 32 banks runs through an IEEE 1149.1 TAP.
 Release 1.0 is commit `d781328`. A clean `make signoff` of that commit,
 from an empty build folder, reads SIGNOFF PASS for `pqd_slice` and for
 `pqd_top` in full runs, both modes at SS, TT and FF, and the project's own
-figures across the hierarchy meet every target of the requirements. The
-top's hold buffer count stays open (below). The RTL is frozen at commit
-`57ba397`. `signoff/pending` holds one row of the project's own, the
-top's hold buffer count.
+figures across the hierarchy meet every target of the requirements but
+the top's hold buffer count. The RTL is frozen at commit `57ba397`.
 
-Since release 1.0 the top's flow repairs hold once, in the ECO stage, on
-the clock tree balanced on extracted wires, with the kit's delay cells
-freed for that repair and delay cells as the stream and credit inputs'
-port buffers (run record Top hold repair on the balanced tree). Those
-runs were taken through the ECO stage and not signed off, so the figures
-below stay those of release 1.0.
+Release 1.1 is not declared. Its candidate, commit `9623379`, built clean
+from an empty build folder and read SIGNOFF PASS for the slice, but the
+top failed signoff's `record` check alone: its cell area fell 3.4% below
+the recorded figure, which that commit had not renewed (run record
+Release 1.1 candidate build). The main line since then stitches the top's
+scan chains by stretches of the row (commit `47df33e`). That flow brings
+the top to 722 hold buffers in 20,278 cells (3.6%), and its top reads
+SIGNOFF PASS in a full run that renewed the recorded figures (run record
+Top hold repair on the balanced tree, fourth run). That top was built from
+its placement on, in a build folder that held the slice and the top's
+earlier stages, so a clean `make signoff` of the main line is what release
+1.1 still needs. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from the release build (run record Release
+The release 1.0 column comes from the release build (run record Release
 build), `make -j2 THREADS=8 signoff` on a clean checkout of commit
 `d781328` with an empty build folder. The drops of the first grids, before
-the hot-spot work, come from the earlier runs named beside them. A
-sign-off run in the source column is that level's `signoff run` in the
-release build. The release build reproduced byte for byte the databases of the slice's
-sign-off run (slice flow of commit `c3d52a1`, run record Slice sign-off
-run) and of the top's clock balance run (flow of commit `e958418`, run
-record Top clock balance run), whose records give the same figures. The
-function checks come from `make ci` on a clean checkout of commit
-`46f2332` ("9 passed, 0 failed"), which differs from the release only in
-documents and in the report target `make input-hold`.
+the hot-spot work, come from the earlier runs named in the source column.
+The main line column comes from the fourth hold repair run of the top
+(flow of commit `47df33e`, run record Top hold repair on the balanced
+tree), its full `signoff run`, and `make figures`, `make scan`, `make
+xcheck-netlist` and `make hold-buffers` on it, beside the slice of the
+release 1.1 candidate build, whose full `signoff run` it also quotes.
+That slice equals release 1.0's byte for byte. The function checks come
+from `make ci` on a clean checkout ("9 passed, 0 failed").
 
-| target | limit | measured | source |
-|---|---|---|---|
-| weights a cycle, power-virus workload | at least 255 | 256 | `signoff`, bench, both levels |
-| record-to-tile latency | at most 11 cycles | 9 | same runs |
-| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | both sign-off runs |
-| slice timing, signoff | not negative | setup +39.8 ps (func SS), hold +3.2 ps (FF) | slice sign-off run |
-| top timing, signoff | not negative | setup +18.1 ps (func SS), +674.4 ps (shift SS); hold +7.7 ps (FF, both modes) | top sign-off run |
-| flat timing across the hierarchy | not negative | func: setup +18.1 ps at SS, hold +1.2 ps at FF; shift: setup +674.4 ps, hold +1.2 ps | `make figures` |
-| insertion across the hierarchy at SS | at most 595 ps | 557.9 ps | `make figures` |
-| skew across the hierarchy at SS | at most 100 ps | 78.9 ps (82.1 ps at FF) | `make figures` |
-| port registers from their level's mean at SS | 40 ps (signoff 44 ps) | top 26.7 ps, slice 31.1 ps | `make figures` |
-| clock slew at TT | at most 60 ps | slice 57.9 ps, top 52.4 ps | both sign-off runs |
-| slew at SS | at most 320 ps | slice 316.9 ps, top 225.7 ps, 0 pins over | both sign-off runs |
-| routing, DRC, LVS | pass | pass at both levels, 0 router violations | both sign-off runs |
-| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63%; first grid 0.69% and 0.67% | slice sign-off run, run record Slice to GDS |
-| static IR drop, top | 1.6% a rail | VDD 1.21% (8.50 mV), VSS 1.04% (7.28 mV); first grid 1.94% and 1.41% | top sign-off run, run record Top to GDS |
-| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.21%) x 1.25 = 2.39% | both sign-off runs |
-| power, workload at TT | | 222.1 mW, of which 197.4 mW in the eight slices | top sign-off run |
-| slice utilization | 53% | 50.97% | `make figures` |
-| channels between slices | at most 12 um | 9.94 um | `make figures` |
-| SLVT share | at most 32% | 0% at both levels | `make figures` |
-| hold buffers | a few percent of the cells | slice 267 of 23,732 (1.1%); top 3,829 of 23,251 (16.5%, open) | final databases |
-| scan shift and capture through all 40 chains | pass | SCAN PASS, every flop judged | `make scan` |
-| four-state reset check | pass | XCHECK PASS on the RTL and on the final netlists | `make ci`, `make xcheck-netlist` |
-| March C- on all 32 banks | pass | pass, the bench on the final netlists | both sign-off runs, gatesim |
+| target | limit | release 1.0 | main line | source |
+|---|---|---|---|---|
+| weights a cycle, power-virus workload | at least 255 | 256 | 256 | `signoff`, bench, both levels |
+| record-to-tile latency | at most 11 cycles | 9 | 9 | same runs |
+| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | same | both sign-off runs |
+| slice timing, signoff | not negative | setup +39.8 ps (func SS), hold +3.2 ps (FF) | same | slice sign-off run |
+| top timing, signoff | not negative | setup +18.1 ps (func SS), +674.4 ps (shift SS); hold +7.7 ps (FF, both modes) | setup +31.8 ps (func SS), +675.7 ps (shift SS); hold +6.1 ps (FF, both modes) | top sign-off run |
+| flat timing across the hierarchy | not negative | func: setup +18.1 ps at SS, hold +1.2 ps at FF; shift: setup +674.4 ps, hold +1.2 ps | func: setup +31.8 ps at SS, hold +3.2 ps at FF; shift: setup +675.7 ps, hold +3.2 ps | `make figures` |
+| insertion across the hierarchy at SS | at most 595 ps | 557.9 ps | 562.8 ps | `make figures` |
+| skew across the hierarchy at SS | at most 100 ps | 78.9 ps (82.1 ps at FF) | 80.8 ps (73.2 ps at FF) | `make figures` |
+| port registers from their level's mean at SS | 40 ps (signoff 44 ps) | top 26.7 ps, slice 31.1 ps | top 15.3 ps, slice 31.1 ps | `make figures` |
+| clock slew at TT | at most 60 ps | slice 57.9 ps, top 52.4 ps | slice 57.9 ps, top 48.7 ps | both sign-off runs |
+| slew at SS | at most 320 ps | slice 316.9 ps, top 225.7 ps, 0 pins over | slice 316.9 ps, top 240.4 ps, 0 pins over | both sign-off runs |
+| routing, DRC, LVS | pass | pass at both levels, 0 router violations | same | both sign-off runs |
+| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63%; first grid 0.69% and 0.67% | VDD 0.70%, VSS 0.63% | slice sign-off run, run record Slice to GDS |
+| static IR drop, top | 1.6% a rail | VDD 1.21% (8.50 mV), VSS 1.04% (7.28 mV); first grid 1.94% and 1.41% | VDD 1.19% (8.34 mV), VSS 1.03% (7.23 mV) | top sign-off run, run record Top to GDS |
+| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.21%) x 1.25 = 2.39% | VDD (0.70% + 1.19%) x 1.25 = 2.36% | both sign-off runs |
+| power, workload at TT | | 222.1 mW, of which 197.4 mW in the eight slices | 220.0 mW, of which 197.4 mW in the eight slices | top sign-off run |
+| top cell area | | 3,647.7 um2 | 3,473.2 um2 | top sign-off run |
+| slice utilization | 53% | 50.97% | 50.97% | `make figures` |
+| channels between slices | at most 12 um | 9.94 um | 9.94 um | `make figures` |
+| SLVT share | at most 32% | 0% at both levels | 0% at both levels | `make figures` |
+| hold buffers | a few percent of the cells | slice 267 of 23,732 (1.1%); top 3,829 of 23,251 (16.5%) | slice 267 of 23,732 (1.1%); top 722 of 20,278 (3.6%) | final databases, `make hold-buffers` |
+| scan shift and capture through all 40 chains | pass | SCAN PASS, every flop judged | SCAN PASS | `make scan` |
+| four-state reset check | pass | XCHECK PASS on the RTL and on the final netlists | XCHECK PASS on the final netlists | `make ci`, `make xcheck-netlist` |
+| March C- on all 32 banks | pass | pass, the bench on the final netlists | same | both sign-off runs, gatesim |
 
 The figures through a bank (paths through it, its power and so the IR
 drop) rest on the bank's typical-only view and are estimates.
@@ -78,37 +82,36 @@ self-checking testbench with coverage and mutants at both levels; both
 levels' floorplans, power grids with their hot-spot work, clock trees,
 routing and repair after routing; both full sign-off runs; the flat
 figures across the hierarchy; the hand-off views (`make handoff
-handoff-signoff`); the release build of release 1.0.
+handoff-signoff`); the release build of release 1.0; the top's hold
+repair on the balanced tree, with scan chains by stretch, at 3.6% of the
+top's cells and signed off on the main line.
 
 Open:
 
-- The top carries 3,829 hold buffers, 16.5% of its cells, where a
-  production block carries a few percent. Release 1.0 repaired hold at the
-  tree stage, against a tree that the ECO stage later balanced, and most
-  of its buffers sit on the stream and credit inputs, whose minimum input
-  delay is 0 at the mean clock arrival, as the specification's port
-  budgets give it. The flow on the main line repairs hold only on the
-  balanced tree. Its first two runs brought the count to 1,709 (8.1%) and
-  1,662 (7.9%) but ended with hold misses after the final reroute. The
-  third, with buffers in front of the taps from the tree stage and delay
-  cells as the stream and credit port buffers, ends its ECO stage at
-  1,280 of 20,801 cells (6.2%) with +33.3 ps of setup and +3.3 ps of hold
-  on its own extraction, in 2,496 s against release 1.0's 5,756 s. That
-  stays above the 5% target, and `signoff/pending` lists it: 693 of the
-  buffers sit on scan shift paths between clock clusters of the top's
-  row-long chains and 485 on stream inputs. None of the three runs went
-  to sign-off, so release 1.1 is not declared. A minimum of 80 ps outside
-  the stream and credit ports, if the chip guarantees it, would spare the
-  inputs' share (integration notes).
-- Flat hold at FF keeps 1.2 ps, on `rec_idle` of slice 1 into the top's
-  `idle_q[1]`, where signoff with the slice's view reads 7.7 ps.
-- Not yet in a release: the code cleanups that release 1.0 left, made on
-  the main line. Unloaded cells are removed by one procedure for the tree
-  builder and both placement scripts, LEF sizes are read by one module for
-  both picture scripts, and the flat timing script classes clock gates in
-  the register loop. The wire removal loop of the top's ECO script went with
-  the extra reroute it served. The slice's databases and views rebuilt
-  with these changes equal release 1.0's byte for byte.
+- Release 1.1 needs one clean `make signoff` of the main line from an
+  empty build folder, about 2 h 40 min at eight threads. The candidate
+  build of commit `9623379` failed only the top's `record` check, and the
+  main line's top was signed off on a build folder that already held the
+  slice and the top's stages before placement.
+- The stream and credit inputs carry 480 of the top's 722 hold buffers,
+  since their minimum input delay is 0 at the mean clock arrival, as the
+  specification's port budgets give it. A minimum of 40 ps outside those
+  ports, if the chip guarantees it, would spare them (integration notes).
+- Flat hold at FF is 3.2 ps, inside a slice on a layout table path that
+  the slice's own run reads the same. Paths from the slices into the top's
+  registers hold by 3.9 ps at SS.
+- Repeats left in the flow and report scripts: endpoints are classed three
+  times (input hold, hold buffers and hold drift reports) under different
+  class names; the ECO stage's per-endpoint hold listing repeats the input
+  hold report's loop; the hold margin of 12 ps is written in three places,
+  and the tree-stage input hold report still reads at 10 ps; the tree
+  stage wraps slice pins and taps in buffers with two loops where one
+  procedure would serve; the shared repair procedure's comment names the
+  top's stream inputs. They were left so that the runs above stay
+  repeatable from their commits.
+- The tap balance adds one stage to nearly every spine tap where fewer
+  would give the same spread, since its stage chooser takes the first of
+  equal choices.
 
 ## Release 1.0
 
@@ -117,8 +120,8 @@ testbench and reference model, the flow that takes both levels from the
 RTL to GDS and their hand-off views, the constraints of both modes, the
 signoff configurations, the project's own checks (flat timing, scan,
 four-state reset) and the documents. One `make signoff` of that commit
-from an empty build folder gives every figure of the table above but the
-first grids' drops (run record Release build). `make handoff
+from an empty build folder gives every figure of the table's release 1.0
+column but the first grids' drops (run record Release build). `make handoff
 handoff-signoff` builds the hand-off package into `build/handoff`, with a
 manifest that names the commit of each file. What stays open is the list
 above.
@@ -150,9 +153,10 @@ check, the top's synthesis, and `signoff run --early` at both levels.
 | `make scan` | shift through all 40 chains of the final netlists |
 | `make xcheck`, `make xcheck-netlist` | the four-state reset check on the RTL and on the final netlists |
 
-A whole `make signoff` takes about four hours at eight threads (3 h 50 min
-in the release build), most of it in the top's detailed route and ECO
-stage. Each level's `logs/runtime.txt` gives the time of every stage.
+A whole `make signoff` takes under three hours at eight threads (2 h 39 min
+in the release 1.1 candidate build, against 3 h 50 min for release 1.0),
+most of it in the top's detailed route, ECO stage and signoff run. Each
+level's `logs/runtime.txt` gives the time of every stage.
 
 The project needs the machine's installed tools: the `signoff` command
 (the sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
