@@ -9,8 +9,9 @@ the abstract and the three timing views). Each run read eight threads.
 The first two ran on working states of the flow that were not committed as
 they stood. The third ran the flow of commit ``bcbadb2``, whose scripts
 commit ``9623379`` keeps apart from two comments corrected after the run.
-The fourth ran the flow of commit ``47df33e`` and went on to GDS, the
-top's views and a full signoff run of the top. The RTL
+The fourth ran the flow of commit ``47df33e``, whose scripts the main
+line keeps apart from one comment shortened after the run, and went on to
+GDS, the top's views and a full signoff run of the top. The RTL
 is that of commit ``57ba397``. Every figure through a bank rests on the
 bank's typical-only view and is an estimate.
 
@@ -275,14 +276,11 @@ follow in its own section.
 Attempt 4, chains by stretch
 ----------------------------
 
-Attempt 3 left the scan shift paths as the largest class. Placement
-stitched each of the top's eight chains east through one of eight
-horizontal bands of the spine's flops and back west through a band of
-the strip's. A band that long meets 139 to 258 of the top's 312 clock
-clusters, so even after the tree stage reorders each chain by cluster, the
-chains cross between clusters 1,516 times. Such a hop launches on one tap
-and captures on another, without the common clock path of a hop inside a
-cluster, and needs delay.
+Attempt 3 left the scan shift paths as the largest class, limited by
+the 1,516 crossings between clock clusters of the row-long bands (Results
+above). Each band met 139 to 258 of the top's 312 clusters. A hop between
+clusters launches on one tap and captures on another, without the common
+clock path of a hop inside a cluster.
 
 Placement now gives chain k the k-th of eight stretches of the row, each
 with an equal share of the spine's flops taken from west to east, and

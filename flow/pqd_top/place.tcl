@@ -94,10 +94,9 @@ foreach row [$block getRows] {
 # top chains
 # eight chains on scan_in[39:32], whose ports are on the west edge. Chain k runs east through
 # the k-th of eight equal stretches of the spine's flops, taken from west to east, and back
-# west through the k-th stretch of the strip's. A chain so stays among a few dozen of the
-# 312 clock clusters, where a horizontal band met every cluster of the row, and the tree
-# stage's reordering leaves fewer shift paths between clusters for hold repair. The port
-# wires run from the west edge to each chain's stretch
+# west through the k-th stretch of the strip's. A chain so meets only the clock clusters of
+# its stretch, and few of its shift paths cross between clusters and need hold repair. The
+# port wires run from the west edge to each chain's stretch
 set spine {}
 set strip {}
 foreach inst $chain_registers {

@@ -90,10 +90,9 @@ top's cells and signed off on the main line.
 Open:
 
 - Release 1.1 needs one clean `make signoff` of the main line from an
-  empty build folder, about 2 h 40 min at eight threads. The candidate
-  build of commit `9623379` failed only the top's `record` check, and the
-  main line's top was signed off on a build folder that already held the
-  slice and the top's stages before placement.
+  empty build folder (above), about 2 h 40 min at eight threads. The
+  fourth run's signoff wrote the recorded figures, so only that clean
+  build's run compares them.
 - The stream and credit inputs carry 480 of the top's 722 hold buffers,
   since their minimum input delay is 0 at the mean clock arrival, as the
   specification's port budgets give it. A minimum of 40 ps outside those
