@@ -42,7 +42,7 @@ tree), its full `signoff run`, and `make figures`, `make scan`, `make
 xcheck-netlist` and `make hold-buffers` on it, beside the slice of the
 release 1.1 candidate build, whose full `signoff run` it also quotes.
 That slice equals release 1.0's byte for byte. The function checks come
-from `make ci` on a clean checkout of commit `9b04d73` ("9 passed, 0
+from `make ci` on a clean checkout of commit `705dc7b` ("9 passed, 0
 failed"), which differs from the main line only in this README.
 
 | target | limit | release 1.0 | main line | source |
