@@ -29,6 +29,8 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    GDS, sign-off     +33.3    0        +7.1      0         0      3,523      1,280    ``release_1_1_candidate.rst``
 ``pqd_top``    ECO stage         +31.8             +6.2                0                 722      ``pqd_top_hold_repair.rst``, 4
 ``pqd_top``    GDS, sign-off     +31.8    0        +6.1      0         0      3,473      722      ``pqd_top_hold_repair.rst``, 4
+``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``release_1_1_build.rst``
+``pqd_top``    GDS, sign-off     +31.8    0        +6.1      0         0      3,473      722      ``release_1_1_build.rst``
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -63,10 +65,11 @@ The record Top input hold reads the hold slack of the top's stream and
 credit inputs at the tree stage of that run, before repair. It shows what
 minimum input delay outside those ports would spare their hold buffers.
 
-The record Release build holds one ``make signoff`` of commit ``d781328``
-from an empty build folder, the two last rows. It rebuilt the final
-databases of both levels byte for byte and gave again every figure in the
-rows of the slice's sign-off run and the top's clock balance run.
+The record Release build holds one ``make signoff`` of commit
+``d781328`` from an empty build folder, the two rows after the clock
+balance run. It rebuilt the final databases of both levels byte for byte
+and gave again every figure in the rows of the slice's sign-off run and
+the top's clock balance run.
 
 The record Top hold repair on the balanced tree holds the top's runs after
 release 1.0, with the flow that repairs hold once on the tree balanced
@@ -82,7 +85,14 @@ repair runs. The slice read SIGNOFF PASS. The top passed every check but
 its cell area fell, and so it is not signed off.
 
 The fourth run of the record Top hold repair on the balanced tree, the
-two last rows, stitches the top's chains by stretches of the row (flow of
-commit ``47df33e``). Its top went on to GDS and a full signoff run, which
-read SIGNOFF PASS and renewed the top's recorded figures, on the slice of
-the candidate build. It was not a clean build.
+two rows before the release 1.1 build's, stitches the top's chains by
+stretches of the row (flow of commit ``47df33e``). Its top went on to GDS
+and a full signoff run, which read SIGNOFF PASS and renewed the top's
+recorded figures, on the slice of the candidate build. It was not a clean
+build.
+
+The record Release 1.1 build holds one ``make signoff`` of commit
+``cdb87fc`` from an empty build folder, the two last rows. Both levels
+read SIGNOFF PASS, the top's record check compared its figures with those
+the fourth run had written, and every database from the top's placement
+on equals the fourth run's byte for byte.
