@@ -125,8 +125,8 @@ mean arrival, from which every port budget counts.
 The top part, the insertion and the skew come from the flat timing of the
 hierarchy (``make figures``) on the netlists and parasitics of both levels'
 sign-off runs, with the mean of early and late arrival at each pin, in the
-fourth run of the run record Top hold repair on the balanced tree. The
-slice's mean comes from its own sign-off run. The top part runs 20 ps over
+release 1.1 build (run record Release 1.1 build). The slice's mean comes
+from its own sign-off run. The top part runs 20 ps over
 its plan, since every slice pin has a buffer under it and the balance may
 add stages behind it. The slice part and the margin absorb it.
 
@@ -153,8 +153,8 @@ With those minimums the stream and credit inputs carry most of the top's
 hold buffers. The top repairs hold once, after its ECO stage has balanced
 the tree on extracted wires, with a margin of 12 ps. Before that repair
 the worst stream input reads -26.1 ps of hold slack at FF and the worst
-credit input -24.8 ps (``make input-hold``, run record Top hold repair on
-the balanced tree, fourth run). A chip that guarantees 40 ps of minimum
+credit input -24.8 ps (``make input-hold`` on the release 1.1 build, run
+record Release 1.1 build). A chip that guarantees 40 ps of minimum
 delay outside these ports, counted from the same mean arrival, would leave
 every one of them above that margin without a hold buffer.
 
@@ -603,6 +603,14 @@ the final databases one corner a session. The activity of the power-virus
 run and the IR maps come from each level's sign-off run, under
 ``build/signoff``, and the maps of the first grid are kept with the run
 records (*Runs*).
+
+The hand-off of release 1.1 comes from its release build, whose manifest
+names commit ``cdb87fc`` as clean (run record Release 1.1 build). Against
+release 1.0, the top's abstract and the slice's abstract, netlist and
+timing views are unchanged byte for byte, and the slice's GDS and
+parasitics differ only in their time stamps, so a chip floorplan built on
+release 1.0 stands. The top's netlist, timing views, parasitics and GDS
+are new.
 
 Slice abstract and pin order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

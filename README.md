@@ -11,41 +11,30 @@ a cycle. March C- memory BIST on all 32 banks runs through an IEEE 1149.1 TAP.
 
 ![the block, units in colour](runs/pqd_top_units.png)
 
-Release 1.0 is commit `d781328`. A clean `make signoff` of that commit,
+Release 1.1 is commit `cdb87fc`. A clean `make signoff` of that commit,
 from an empty build folder, reads SIGNOFF PASS for `pqd_slice` and for
 `pqd_top` in full runs, both modes at SS, TT and FF, and the project's own
-figures across the hierarchy meet every target of the requirements but
-the top's hold buffer count. The RTL is frozen at commit `57ba397`.
+figures across the hierarchy meet every target of the requirements (run
+record Release 1.1 build). The RTL is frozen at commit `57ba397`.
+`signoff/pending` is empty.
 
-Release 1.1 is not declared. Its candidate, commit `9623379`, built clean
-from an empty build folder and read SIGNOFF PASS for the slice, but the
-top failed signoff's `record` check alone: its cell area fell 3.4% below
-the recorded figure, which that commit had not renewed (run record
-Release 1.1 candidate build). The main line since then stitches the top's
-scan chains by stretches of the row (commit `47df33e`). That flow brings
-the top to 722 hold buffers in 20,278 cells (3.6%), and its top reads
-SIGNOFF PASS in a full run that renewed the recorded figures (run record
-Top hold repair on the balanced tree, fourth run). That top was built from
-its placement on, in a build folder that held the slice and the top's
-earlier stages, so a clean `make signoff` of the main line is what release
-1.1 still needs. `signoff/pending` is empty.
+Release 1.0 is commit `d781328`. Its clean `make signoff` also reads
+SIGNOFF PASS at both levels, and its figures meet every target but the
+top's hold buffer count (run record Release build).
 
 ## Targets and results
 
-The release 1.0 column comes from the release build (run record Release
-build), `make -j2 THREADS=8 signoff` on a clean checkout of commit
-`d781328` with an empty build folder. The drops of the first grids, before
-the hot-spot work, come from the earlier runs named in the source column.
-The main line column comes from the fourth hold repair run of the top
-(flow of commit `47df33e`, run record Top hold repair on the balanced
-tree), its full `signoff run`, and `make figures`, `make scan`, `make
-xcheck-netlist` and `make hold-buffers` on it, beside the slice of the
-release 1.1 candidate build, whose full `signoff run` it also quotes.
-That slice equals release 1.0's byte for byte. The function checks come
-from `make ci` on a clean checkout of commit `705dc7b` ("9 passed, 0
-failed"), which differs from the main line only in this README.
+The release 1.1 column comes from its release build (run record Release
+1.1 build), `make -j2 THREADS=8 signoff` on a clean checkout of commit
+`cdb87fc` with an empty build folder, and `make hold-buffers` on that
+build. The release 1.0 column comes from its release build (run record
+Release build), the same target on a clean checkout of commit `d781328`.
+The drops of the first grids, before the hot-spot work, come from the
+earlier runs named in the source column. The function checks come from
+`make ci` on a clean checkout of commit `705dc7b` ("9 passed, 0 failed"),
+whose flow, RTL, testbench and checks equal release 1.1's.
 
-| target | limit | release 1.0 | main line | source |
+| target | limit | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
 | weights a cycle, power-virus workload | at least 255 | 256 | 256 | `signoff`, bench, both levels |
 | record-to-tile latency | at most 11 cycles | 9 | 9 | same runs |
@@ -83,16 +72,12 @@ self-checking testbench with coverage and mutants at both levels; both
 levels' floorplans, power grids with their hot-spot work, clock trees,
 routing and repair after routing; both full sign-off runs; the flat
 figures across the hierarchy; the hand-off views (`make handoff
-handoff-signoff`); the release build of release 1.0; the top's hold
-repair on the balanced tree, with scan chains by stretch, at 3.6% of the
-top's cells and signed off on the main line.
+handoff-signoff`); the release builds of release 1.0 and release 1.1;
+the top's hold repair on the balanced tree, with scan chains by stretch,
+at 3.6% of the top's cells.
 
 Open:
 
-- Release 1.1 needs one clean `make signoff` of the main line from an
-  empty build folder (above), about 2 h 40 min at eight threads. The
-  fourth run's signoff wrote the recorded figures, so only that clean
-  build's run compares them.
 - The stream and credit inputs carry 480 of the top's 722 hold buffers,
   since their minimum input delay is 0 at the mean clock arrival, as the
   specification's port budgets give it. A minimum of 40 ps outside those
@@ -107,11 +92,31 @@ Open:
   and the tree-stage input hold report still reads at 10 ps; the tree
   stage wraps slice pins and taps in buffers with two loops where one
   procedure would serve; the shared repair procedure's comment names the
-  top's stream inputs. They were left so that the runs above stay
-  repeatable from their commits.
+  top's stream inputs. They were left so that release 1.1 and the runs
+  before it stay repeatable from their commits, since each would change a
+  script that they ran.
 - The tap balance adds one stage to nearly every spine tap where fewer
   would give the same spread, since its stage chooser takes the first of
   equal choices.
+
+## Release 1.1
+
+Release 1.1 is commit `cdb87fc`. It changes the top's clock plan and flow,
+not the function: the RTL, the testbench, the port budgets and every
+limit are those of release 1.0, and so are the slice and the top's
+abstract, byte for byte. The top repairs hold once, after its ECO stage
+has balanced the tree on extracted wires, with the kit's delay cells
+freed for that repair alone. Its port registers sit closer to the mean
+arrival, and its scan chains are stitched by stretches of the row. Against
+release 1.0, the top's hold buffers fall from 3,829 to 722 (16.5% to 3.6%
+of its cells), its cell area from 3,647.7 to 3,473.2 um2, its power
+outside the slices from 24.7 to 22.6 mW, and its repair after routing from
+5,756 to 2,068 s. Top setup at SS rises from +18.1 to +31.8 ps and flat
+hold at FF from +1.2 to +3.2 ps. One `make signoff` of the commit from an
+empty build folder gives every figure of the table's release 1.1 column
+(run record Release 1.1 build), and `make handoff handoff-signoff` builds
+its hand-off package into `build/handoff`, whose manifest names the
+commit. What stays open is the list above.
 
 ## Release 1.0
 
@@ -123,8 +128,8 @@ four-state reset) and the documents. One `make signoff` of that commit
 from an empty build folder gives every figure of the table's release 1.0
 column but the first grids' drops (run record Release build). `make handoff
 handoff-signoff` builds the hand-off package into `build/handoff`, with a
-manifest that names the commit of each file. What stays open is the list
-above.
+manifest that names the commit of each file. Beyond the list above, it
+left the top's hold buffer count open, which release 1.1 closes.
 
 ## Use
 
@@ -153,8 +158,8 @@ check, the top's synthesis, and `signoff run --early` at both levels.
 | `make scan` | shift through all 40 chains of the final netlists |
 | `make xcheck`, `make xcheck-netlist` | the four-state reset check on the RTL and on the final netlists |
 
-A whole `make signoff` takes under three hours at eight threads (2 h 39 min
-in the release 1.1 candidate build, against 3 h 50 min for release 1.0),
+A whole `make signoff` takes under three hours at eight threads (2 h 15 min
+in the release 1.1 build, against 3 h 50 min for release 1.0),
 most of it in the top's detailed route, ECO stage and signoff run. Each
 level's `logs/runtime.txt` gives the time of every stage.
 
