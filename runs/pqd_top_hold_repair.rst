@@ -461,7 +461,9 @@ flow went on to sign-off in the run record Release 1.1 candidate build,
 whose top ECO stage database equals the third run's byte for byte. The
 fourth run's top went to GDS and a full signoff run, on a build folder
 that held the slice and the top's earlier stages, not from an empty one,
-so no clean ``make signoff`` of commit ``47df33e`` has been made. The
+so no clean ``make signoff`` of commit ``47df33e`` itself was made. The
+clean build of commit ``cdb87fc``, whose flow differs from it in one
+comment, rebuilt this top byte for byte (run record Release 1.1 build). The
 swap of port buffers in attempt 2's database was a reading in a side
 session, not a run of the flow. Release 1.0's final netlist was not
 classed by ``make hold-buffers``, so its buffers are given by class only
