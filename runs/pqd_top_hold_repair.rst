@@ -18,8 +18,8 @@ bank's typical-only view and is an estimate.
 Cause
 -----
 
-Release 1.0 carries 3,829 hold buffers in the top, 16.5% of its 23,251
-cells. Its tree stage repaired hold on placement estimates, before the
+Release 1.0 carries 3,829 hold buffers in the top, 16.5% of its 23,259
+cells, counted with the eight slices as ``make hold-buffers`` counts them. Its tree stage repaired hold on placement estimates, before the
 ECO stage balanced the tree on extracted wires, and the buffers it added
 against the unbalanced tree stayed in. The tree stage's own figures show
 it. At that stage the stream inputs missed hold at FF by up to 61.6 ps
@@ -259,7 +259,7 @@ No run put a hold buffer on the slice boundary.
 Figure                          release 1.0   attempt 1  attempt 2  attempt 3  attempt 4
 ==============================  ============  =========  =========  =========  =========
 hold buffers                    3,829         1,709      1,662      1,280      722
-cells                           23,251        21,136     21,160     20,801     20,278
+cells                           23,259        21,136     21,160     20,801     20,278
 hold buffers, share of cells    16.5%         8.1%       7.9%       6.2%       3.6%
 ECO stage                       5,756 s       3,099 s    2,908 s    2,496 s    2,010 s
 detailed route stage            2,255 s       2,483 s    2,483 s    2,079 s    2,282 s
@@ -465,7 +465,6 @@ so no clean ``make signoff`` of commit ``47df33e`` itself was made. The
 clean build of commit ``cdb87fc``, whose flow differs from it in one
 comment, rebuilt this top byte for byte (run record Release 1.1 build). The
 swap of port buffers in attempt 2's database was a reading in a side
-session, not a run of the flow. Release 1.0's final netlist was not
-classed by ``make hold-buffers``, so its buffers are given by class only
-at detailed route (run record Release 1.1 candidate build). Every run read
-eight threads.
+session, not a run of the flow. Release 1.0's final netlist was classed
+only after these runs, from a rebuild of its ECO stage (run record
+Release 1.1 build). Every run used eight threads.

@@ -27,6 +27,11 @@ Verdicts
 The top's ``record`` check compared the run's main figures with those in
 ``runs/signoff.csv``, which the fourth run had renewed, and passed.
 
+After the build, ``signoff run --release`` judged both levels again on the
+same build folder, into folders of its own, with the release bars, under
+which an open item fails. Both read SIGNOFF PASS with the same checks,
+and each ``report.json`` marks the run as a release.
+
 .. code-block:: text
 
    cell_area_um2   pass  3473.2, recorded as 3473.2 (within 69.5)
@@ -92,24 +97,30 @@ Before and after
 ----------------
 
 Release 1.0's figures come from its release build (run record Release
-build). Its final netlist was not classed. Its buffers by class are given
-at detailed route, before the ECO stage, from a rebuild of the same flow
-that was stopped in its ECO stage, whose tree stage put in the same 2,107
-buffers. Its ECO stage added another 1,723, not classed. Release 1.1's
-classes come from ``make hold-buffers`` on this build's final databases.
+build), but for its hold buffers by class. Those come from a rebuild of
+release 1.0's top, whose ECO stage was run on after this build in a
+checkout of commit ``d781328``, from a detailed route of that commit's
+flow. Its final netlist equals release 1.0's byte for byte
+(``6_final.v`` 5b6289261a632ada), while its final database does not
+(3a7c4f02a1326580 against 3ff31f2af7800969), so the classes, which
+depend on the netlist alone, are release 1.0's. The script of ``make
+hold-buffers`` classed it. Release 1.1's classes come from ``make
+hold-buffers`` on this build's final databases. That script counts the
+eight slices among the top's cells, and signoff's placed cell count leaves
+them out (23,251 and 20,270).
 
 =================================  ==========================  ==========================
 Figure                             release 1.0                 release 1.1
 =================================  ==========================  ==========================
-top hold buffers                   3,829 of 23,251 (16.5%)     722 of 20,278 (3.6%)
-  stream inputs                    1,129 at detailed route     472
-  credit inputs                    21 at detailed route        8
-  before T1                        524 at detailed route       0
-  scan shift                       358 at detailed route       152
-  slice boundary                   5 at detailed route         0
-  other                            69 at detailed route        90
+top hold buffers                   3,829 of 23,259 (16.5%)     722 of 20,278 (3.6%)
+  stream inputs                    2,287                       472
+  credit inputs                    34                          8
+  before T1                        561                         0
+  scan shift                       797                         152
+  slice boundary                   9                           0
+  other                            141                         90
 slice hold buffers                 267 of 23,732 (1.1%)        267 of 23,732 (1.1%)
-top cells                          23,251                      20,278
+top cells                          23,259                      20,278
 top cell area                      3,647.7 um2                 3,473.2 um2
 slice cell area                    3,061.2 um2                 3,061.2 um2
 power at TT, whole block           222.1 mW                    220.0 mW
@@ -192,7 +203,9 @@ are not committed again. Worst drops at the power-virus workload are
 Failed and not checked
 ----------------------
 
-No check of the build failed. The DRC of each signoff run covers a random
+No check of the build failed. The rebuild of release 1.0's top gave
+its final netlist again but not its final database, and where the two
+databases differ was not examined. The DRC of each signoff run covers a random
 draw of windows, the kit has no antenna rules, and it has no LVS deck, so
 LVS traced metal and vias to the cells' pins. The build ran at eight
 threads only, and a build at another thread count may route differently.

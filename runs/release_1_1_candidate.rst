@@ -60,7 +60,7 @@ buffers. Its ECO stage added another 1,723, not classed.
 =================================  ==========================  ==========================
 Figure                             release 1.0                 candidate build
 =================================  ==========================  ==========================
-top hold buffers                   3,829 of 23,251 (16.5%)     1,280 of 20,801 (6.2%)
+top hold buffers                   3,829 of 23,259 (16.5%)     1,280 of 20,801 (6.2%)
   stream inputs                    1,129 at detailed route     485
   credit inputs                    21 at detailed route        8
   before T1                        524 at detailed route       3

@@ -15,7 +15,8 @@ Release 1.1 is commit `cdb87fc`. A clean `make signoff` of that commit,
 from an empty build folder, reads SIGNOFF PASS for `pqd_slice` and for
 `pqd_top` in full runs, both modes at SS, TT and FF, and the project's own
 figures across the hierarchy meet every target of the requirements (run
-record Release 1.1 build). The RTL is frozen at commit `57ba397`.
+record Release 1.1 build). Signoff's release bars, applied to that build
+with `signoff run --release`, read SIGNOFF PASS at both levels too. The RTL is frozen at commit `57ba397`.
 `signoff/pending` is empty.
 
 Release 1.0 is commit `d781328`. Its clean `make signoff` also reads
@@ -56,7 +57,7 @@ whose flow, RTL, testbench and checks equal release 1.1's.
 | slice utilization | 53% | 50.97% | 50.97% | `make figures` |
 | channels between slices | at most 12 um | 9.94 um | 9.94 um | `make figures` |
 | SLVT share | at most 32% | 0% at both levels | 0% at both levels | `make figures` |
-| hold buffers | a few percent of the cells | slice 267 of 23,732 (1.1%); top 3,829 of 23,251 (16.5%) | slice 267 of 23,732 (1.1%); top 722 of 20,278 (3.6%) | final databases, `make hold-buffers` |
+| hold buffers | a few percent of the cells | slice 267 of 23,732 (1.1%); top 3,829 of 23,259 (16.5%) | slice 267 of 23,732 (1.1%); top 722 of 20,278 (3.6%) | final databases, `make hold-buffers` |
 | scan shift and capture through all 40 chains | pass | SCAN PASS, every flop judged | SCAN PASS | `make scan` |
 | four-state reset check | pass | XCHECK PASS on the RTL and on the final netlists | XCHECK PASS on the final netlists | `make ci`, `make xcheck-netlist` |
 | March C- on all 32 banks | pass | pass, the bench on the final netlists | same | both sign-off runs, gatesim |
@@ -98,6 +99,11 @@ Open:
 - The tap balance adds one stage to nearly every spine tap where fewer
   would give the same spread, since its stage chooser takes the first of
   equal choices.
+- Signoff's DRC judges a random draw of windows at each level. The kit
+  has no antenna rules, so that check has nothing to judge, and no LVS
+  deck, so signoff's LVS traces metal and vias to the cells' pins. Both
+  release builds ran at eight threads, and a build at another thread count
+  may route differently.
 
 ## Release 1.1
 
