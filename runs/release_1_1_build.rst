@@ -27,17 +27,17 @@ Verdicts
 The top's ``record`` check compared the run's main figures with those in
 ``runs/signoff.csv``, which the fourth run had renewed, and passed.
 
-After the build, ``signoff run --release`` judged both levels again on the
-same build folder, into folders of its own, with the release bars, under
-which an open item fails. Both read SIGNOFF PASS with the same checks,
-and each ``report.json`` marks the run as a release.
-
 .. code-block:: text
 
    cell_area_um2   pass  3473.2, recorded as 3473.2 (within 69.5)
    power_mw        pass  219.97, recorded as 219.97 (within 4.4)
    setup_slack_ns  pass  0.031823, recorded as 0.031823 (within 0.0178)
    hold_slack_ns   pass  0.006133, recorded as 0.006133 (within 0.0178)
+
+After the build, ``signoff run --release`` judged both levels again on the
+same build folder, into folders of its own, with the release bars, under
+which an open item fails. Both read SIGNOFF PASS with the same checks,
+and each ``report.json`` marks the run as a release.
 
 Reproduction
 ------------

@@ -32,8 +32,9 @@ build. The release 1.0 column comes from its release build (run record
 Release build), the same target on a clean checkout of commit `d781328`.
 The drops of the first grids, before the hot-spot work, come from the
 earlier runs named in the source column. The function checks come from
-`make ci` on a clean checkout of commit `705dc7b` ("9 passed, 0 failed"),
-whose flow, RTL, testbench and checks equal release 1.1's.
+`make ci` on a clean checkout of commit `65b49f3` ("9 passed, 0 failed"),
+whose flow, RTL, testbench and checks equal release 1.1's, and which
+differs from the main line only in its documents.
 
 | target | limit | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
