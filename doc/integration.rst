@@ -126,9 +126,9 @@ The top part, the insertion and the skew come from the flat timing of the
 hierarchy (``make figures``) on the netlists and parasitics of both levels'
 sign-off runs, with the mean of early and late arrival at each pin, in the
 release 1.1 build (run record Release 1.1 build). The slice's mean comes
-from its own sign-off run. The top part runs 20 ps over
-its plan, since every slice pin has a buffer under it and the balance may
-add stages behind it. The slice part and the margin absorb it.
+from its own sign-off run. The top part runs 20 ps over its plan, since
+every slice pin has a buffer under it and the balance may add stages
+behind it. The slice part and the margin absorb it.
 
 The top's Liberty views carry the insertion inside their arcs, so a chip
 timed with them needs no separate latency figure. The chip balances its own

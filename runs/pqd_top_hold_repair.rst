@@ -19,8 +19,9 @@ Cause
 -----
 
 Release 1.0 carries 3,829 hold buffers in the top, 16.5% of its 23,259
-cells, counted with the eight slices as ``make hold-buffers`` counts them. Its tree stage repaired hold on placement estimates, before the
-ECO stage balanced the tree on extracted wires, and the buffers it added
+cells, counted with the eight slices as ``make hold-buffers`` counts
+them. Its tree stage repaired hold on placement estimates, before the ECO
+stage balanced the tree on extracted wires, and the buffers it added
 against the unbalanced tree stayed in. The tree stage's own figures show
 it. At that stage the stream inputs missed hold at FF by up to 61.6 ps
 (median 38.4 ps) and the resizer put 2,107 buffers into the top.
@@ -463,8 +464,8 @@ fourth run's top went to GDS and a full signoff run, on a build folder
 that held the slice and the top's earlier stages, not from an empty one,
 so no clean ``make signoff`` of commit ``47df33e`` itself was made. The
 clean build of commit ``cdb87fc``, whose flow differs from it in one
-comment, rebuilt this top byte for byte (run record Release 1.1 build). The
-swap of port buffers in attempt 2's database was a reading in a side
+comment, rebuilt this top byte for byte (run record Release 1.1 build).
+The swap of port buffers in attempt 2's database was a reading in a side
 session, not a run of the flow. Release 1.0's final netlist was classed
 only after these runs, from a rebuild of its ECO stage (run record
 Release 1.1 build). Every run used eight threads.

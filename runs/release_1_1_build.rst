@@ -88,8 +88,8 @@ signoff run           785 s           610 s           2,100 s         1,564 s
 whole build           3 h 50 min                      2 h 15 min
 ====================  ==============  ==============  ==============  ==============
 
-The slice ran the same flow on the same inputs, so its shorter stages
-reflect the machine's load, not a change. The top's tree stage is shorter
+The slice ran the same flow on the same inputs and gave the same
+databases, so its shorter stages are no change of the flow. The top's tree stage is shorter
 since it no longer repairs hold, and its repair after routing since it
 repairs hold once, with delay cells, on the balanced tree.
 
@@ -158,12 +158,11 @@ Power outside the slices is the top's figure less eight times the
 slice's 24.67 mW. The slice's run of this build reads setup +39.8 ps,
 +110.8 ps and +141.1 ps at SS, TT and FF in mode ``func``, +1,691.2 ps at
 SS in mode ``shift``, and hold +28.0 ps, +17.5 ps and +3.2 ps at SS, TT
-and FF in both modes. The four margins that were not to be given away stand
-as follows. The slice's slew at SS and its clock slew at TT are unchanged,
-since the slice is unchanged. Flat hold at FF rose from +1.2 ps to
-+3.2 ps, and the top's setup at SS from +18.1 ps to +31.8 ps. Flat hold at
-SS fell from +12.6 ps to +3.9 ps, on a path from a slice's BIST fail flag
-into the top's register.
+and FF in both modes. Of the four margins that were not to be given away,
+the slice's slew at SS and its clock slew at TT are unchanged with the
+slice, and flat hold at FF and the top's setup at SS both grew. Flat hold
+at SS fell, on a path from a slice's BIST fail flag into the top's
+register.
 
 .. code-block:: text
 
@@ -191,8 +190,7 @@ The README's block picture, ``runs/pqd_top_units.png``, was drawn again by
 ``make unit-pictures`` from this build's final DEFs. The IR maps that
 ``make handoff-signoff`` drew from this build's sign-off runs equal those
 of the fourth run and of the slice's sign-off run byte for byte, so they
-are not committed again. Worst drops at the power-virus workload are
-8.34 mV on VDD and 7.23 mV on VSS at the top.
+are not committed again.
 
 .. image:: pqd_top_hold_repair_4_ir_vdd.png
    :width: 500
@@ -203,11 +201,11 @@ are not committed again. Worst drops at the power-virus workload are
 Failed and not checked
 ----------------------
 
-No check of the build failed. The rebuild of release 1.0's top gave
-its final netlist again but not its final database, and where the two
-databases differ was not examined. The DRC of each signoff run covers a random
-draw of windows, the kit has no antenna rules, and it has no LVS deck, so
-LVS traced metal and vias to the cells' pins. The build ran at eight
-threads only, and a build at another thread count may route differently.
-The stream and credit inputs still carry 480 of the top's 722 hold
-buffers, and flat hold stays thin at +3.2 ps FF and +3.9 ps SS.
+No check of the build failed. The rebuild of release 1.0's top gave its
+final netlist again but not its final database, and where the two
+databases differ was not examined. The DRC of each signoff run covers a
+random draw of windows, the kit has no antenna rules, and it has no LVS
+deck, so LVS traced metal and vias to the cells' pins. The build ran at
+eight threads only, and a build at another thread count may route
+differently. The stream and credit inputs still carry most of the top's
+hold buffers, and flat hold stays thin (table above).

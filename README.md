@@ -16,8 +16,8 @@ from an empty build folder, reads SIGNOFF PASS for `pqd_slice` and for
 `pqd_top` in full runs, both modes at SS, TT and FF, and the project's own
 figures across the hierarchy meet every target of the requirements (run
 record Release 1.1 build). Signoff's release bars, applied to that build
-with `signoff run --release`, read SIGNOFF PASS at both levels too. The RTL is frozen at commit `57ba397`.
-`signoff/pending` is empty.
+with `signoff run --release`, read SIGNOFF PASS at both levels too. The
+RTL is frozen at commit `57ba397`. `signoff/pending` is empty.
 
 Release 1.0 is commit `d781328`. Its clean `make signoff` also reads
 SIGNOFF PASS at both levels, and its figures meet every target but the
@@ -110,18 +110,17 @@ Open:
 
 Release 1.1 is commit `cdb87fc`. It changes the top's clock plan and flow,
 not the function: the RTL, the testbench, the port budgets and every
-limit are those of release 1.0, and so are the slice and the top's
+limit are those of release 1.0, and so are the slice's database and views and the top's
 abstract, byte for byte. The top repairs hold once, after its ECO stage
 has balanced the tree on extracted wires, with the kit's delay cells
 freed for that repair alone. Its port registers sit closer to the mean
-arrival, and its scan chains are stitched by stretches of the row. Against
-release 1.0, the top's hold buffers fall from 3,829 to 722 (16.5% to 3.6%
-of its cells), its cell area from 3,647.7 to 3,473.2 um2, its power
-outside the slices from 24.7 to 22.6 mW, and its repair after routing from
-5,756 to 2,068 s. Top setup at SS rises from +18.1 to +31.8 ps and flat
-hold at FF from +1.2 to +3.2 ps. One `make signoff` of the commit from an
-empty build folder gives every figure of the table's release 1.1 column
-(run record Release 1.1 build), and `make handoff handoff-signoff` builds
+arrival, and its scan chains are stitched by stretches of the row. The
+top's hold buffers, cell area and power fall, and its setup and the flat
+hold at FF grow, as the table's two columns show. Flat hold at SS falls
+from +12.6 ps to +3.9 ps, still positive. The run record Release
+1.1 build gives every stage's run time against release 1.0. One `make
+signoff` of the commit from an empty build folder gives every figure of
+the table's release 1.1 column, and `make handoff handoff-signoff` builds
 its hand-off package into `build/handoff`, whose manifest names the
 commit. What stays open is the list above.
 
