@@ -110,8 +110,8 @@ Open:
 
 Release 1.1 is commit `cdb87fc`. It changes the top's clock plan and flow,
 not the function: the RTL, the testbench, the port budgets and every
-limit are those of release 1.0, and so are the slice's database and views and the top's
-abstract, byte for byte. The top repairs hold once, after its ECO stage
+limit are those of release 1.0, and so are the slice's database and views
+and the top's abstract, byte for byte. The top repairs hold once, after its ECO stage
 has balanced the tree on extracted wires, with the kit's delay cells
 freed for that repair alone. Its port registers sit closer to the mean
 arrival, and its scan chains are stitched by stretches of the row. The
