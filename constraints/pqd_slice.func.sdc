@@ -1,4 +1,8 @@
+# The 1.2 GHz grade's constraints set grade_period and then read this file.
 set period 888.889
+if {[info exists grade_period]} {
+  set period $grade_period
+}
 
 # core clock
 create_clock -name clk -period $period [get_ports clk]

@@ -1,5 +1,9 @@
 # clocks
+# The 1.2 GHz grade's constraints set grade_period and then read this file.
 set period 888.889
+if {[info exists grade_period]} {
+  set period $grade_period
+}
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 25 [all_clocks]

@@ -1,5 +1,11 @@
 include = "signoff/pqd_slice.limits.toml"
-design = "designs/pqd_slice.json"
+name = "pqd_slice$grade"
+design = "designs/pqd_slice$grade.json"
+
+# The 1.125 GHz grade of the requirements is the default. The 1.2 GHz grade
+# signs off the same layout with -D grade=-1200.
+[vars]
+grade = ""
 
 [files]
 synth = "build/pqd_slice/1_synth.v"
@@ -8,7 +14,7 @@ gds = "build/pqd_slice/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pqd_slice.func.sdc"]
+sdc = ["constraints/pqd_slice.func$grade.sdc"]
 
 [[mode]]
 name = "shift"
@@ -33,8 +39,8 @@ workload = "test=workload"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5333]
-output_ns = [0.0, 0.5333]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 

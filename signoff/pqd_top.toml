@@ -1,5 +1,11 @@
 include = ["signoff/pqd_top.limits.toml", "flow/pqd_top/bumps.toml"]
-design = "design.json"
+name = "pqd_top$grade"
+design = "design$grade.json"
+
+# The 1.125 GHz grade of the requirements is the default. The 1.2 GHz grade
+# signs off the same layout with -D grade=-1200.
+[vars]
+grade = ""
 
 [files]
 synth = "build/pqd_top/1_synth.v"
@@ -8,7 +14,7 @@ gds = "build/pqd_top/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pqd_top.func.sdc"]
+sdc = ["constraints/pqd_top.func$grade.sdc"]
 
 [[mode]]
 name = "shift"
@@ -21,6 +27,7 @@ lib = "build/kit/fakeram_256x64.lib"
 
 [[macro]]
 name = "pqd_slice"
+report = "build/signoff/pqd_slice$grade/report.json"
 lef = "build/pqd_slice/pqd_slice.lef"
 gds = "build/pqd_slice/6_final.gds"
 lib = { slow = "build/pqd_slice/pqd_slice_ss.lib", fast = "build/pqd_slice/pqd_slice_ff.lib", typical = "build/pqd_slice/pqd_slice_tt.lib" }
