@@ -53,8 +53,10 @@ proc eco_repair {spef {hold_cells {}}} {
   set_case_analysis 0 $test_inputs
 
   # setup, then hold in both modes
+  global slvt_cap slvt_hold_floor
   read_spef $spef
   repair_timing -setup -setup_margin 2 -repair_tns 100
+  swap_to_slvt 5_3_eco 2 $slvt_hold_floor $slvt_cap
   unset_case_analysis $test_inputs
   if {[llength $hold_cells]} {
     unset_dont_use $hold_cells

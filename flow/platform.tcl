@@ -31,6 +31,7 @@ proc corner_libs {corner} {
 }
 
 source $platform_dir/liberty_suppressions.tcl
+source [file join [file dirname [info script]] vt_swap.tcl]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 if {[llength $corners] == 1} {
   foreach lib [corner_libs $corners] {
@@ -47,11 +48,12 @@ if {[llength $corners] == 1} {
 
 # cell choice and parasitics estimate
 # The RVT fast view of the XOR and XNOR gates has other arcs than the slow
-# one, so those cells would be timed with mixed views. The platform's clock
-# wire estimate is 51 ohm/um, and the tree runs on M5 at 19.
+# one, so those cells would be timed with mixed views. SLVT is left to the
+# swap pass, which caps its count. The platform's clock wire estimate is
+# 51 ohm/um, and the tree runs on M5 at 19.
 proc prepare_design {} {
   global platform_dir
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* *_ASAP7_75t_SL}
   set_dont_use {XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R}
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5

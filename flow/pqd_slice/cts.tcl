@@ -99,6 +99,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+swap_to_slvt 4_cts $setup_margin $slvt_hold_floor $slvt_cap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -9,9 +9,12 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
 # The top places and routes on the slice's abstract from its global route,
-# whose implant obstructions follow the flavours the slice holds then. SLVT
-# stays out of this stage, so that the final abstract is the same.
-set_dont_use *_ASAP7_75t_SL
+# whose implant obstructions follow the flavours the slice holds then. The
+# swap pass adds SLVT here only if the slice held some then, so that the
+# final abstract is the same.
+if {[slvt_count] == 0} {
+  set slvt_cap 0
+}
 
 # extraction
 define_process_corner -ext_model_index 0 X

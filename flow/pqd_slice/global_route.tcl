@@ -16,6 +16,7 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+swap_to_slvt 5_1_grt $setup_margin $slvt_hold_floor $slvt_cap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -63,5 +63,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 10
 set setup_margin 5
 
+# threshold voltage
+# SLVT goes only to data cells of paths under the setup margin, at most a
+# tenth of the slice's cells, and never to a cell with less hold slack than
+# the floor.
+set slvt_cap 2400
+set slvt_hold_floor 20
+
 # routing
 set routing_adjustment 0.25

@@ -5,6 +5,7 @@ set_thread_count $::env(THREADS)
 # From the clock tree on, setup is repaired at SS and hold at FF. Each corner
 # takes the slice's view of its own corner, written in a session of its own.
 source $platform/liberty_suppressions.tcl
+source [file dirname [info script]]/../vt_swap.tcl
 define_corners slow fast
 foreach {corner code view} [list slow SS $::env(SLICE_LIB) fast FF $::env(SLICE_LIB_FF)] {
   foreach vt {RVT LVT SLVT} {
@@ -16,3 +17,10 @@ foreach {corner code view} [list slow SS $::env(SLICE_LIB) fast FF $::env(SLICE_
   }
   read_liberty -corner $corner $view
 }
+
+# threshold voltage
+# As in the slice, SLVT goes only to data cells of paths under the setup
+# margin, at most a tenth of the top's cells, and never to a cell with less
+# hold slack than the floor.
+set slvt_cap 2000
+set slvt_hold_floor 20

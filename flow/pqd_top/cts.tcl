@@ -372,6 +372,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+swap_to_slvt 4_cts 5 $slvt_hold_floor $slvt_cap
 detailed_placement
 check_placement -verbose
 global_connect

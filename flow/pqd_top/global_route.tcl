@@ -76,6 +76,7 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
+swap_to_slvt 5_1_grt 5 $slvt_hold_floor $slvt_cap
 # No hold repair here. The global route's estimate reads the strip's clock
 # branches up to 110 ps late at FF, while the last run's extracted wires
 # read them 20 to 40 ps earlier than placement estimates do at SS, and hold
