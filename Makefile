@@ -7,7 +7,10 @@ OPENROAD ?= openroad
 KIT_DIR ?= build/kit
 BANK_LIB ?= $(KIT_DIR)/fakeram_256x64.lib
 BANK_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-PERIOD_PS := 888.889
+# The flow closes both levels at the 1.2 GHz grade, and signoff judges the
+# same layout at that grade and at the 1.125 GHz grade of the requirements.
+PERIOD_PS := 833.333
+GRADES := -1200
 
 export PLATFORM_DIR THREADS BANK_LIB BANK_LEF
 export YOSYS_MAX_THREADS := $(THREADS)
@@ -54,11 +57,13 @@ TOP_DIR ?= build/pqd_top
 SLICE_RTL := $(addprefix rtl/,pqd_slice.sv pqd_issue.sv pqd_bank.sv pqd_scale_lane.sv \
   pqd_layout_table.sv pqd_permute.sv pqd_bist.sv pqd_clock_gate.sv)
 SLICE_FUNC_SDC ?= constraints/pqd_slice.func.sdc
+SLICE_FUNC_1200_SDC ?= constraints/pqd_slice.func-1200.sdc
+SLICE_FLOW_SDCS := $(SLICE_FUNC_1200_SDC) $(SLICE_FUNC_SDC)
 SLICE_SHIFT_SDC ?= constraints/pqd_slice.shift.sdc
 SLICE_SETTINGS ?= flow/pqd_slice/settings.tcl
-SLICE_PLATFORM := flow/platform.tcl flow/remove_unloaded.tcl $(BANK_LIB) $(BANK_LEF)
+SLICE_PLATFORM := flow/platform.tcl flow/vt_swap.tcl flow/remove_unloaded.tcl $(BANK_LIB) $(BANK_LEF)
 SLICE_ENV = OUT_DIR=$(SLICE_DIR) IN_DIR=$(SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) \
-  NETLIST=$(SLICE_DIR)/1_synth.v FUNC_SDC=$(SLICE_FUNC_SDC) VIEWS_SDC=$(SLICE_DIR)/pqd_slice.views.sdc
+  NETLIST=$(SLICE_DIR)/1_synth.v FUNC_SDC=$(SLICE_FUNC_1200_SDC) VIEWS_SDC=$(SLICE_DIR)/pqd_slice.views.sdc
 slice_openroad = $(SLICE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
   -log $(SLICE_DIR)/logs/$(1).log -exit flow/pqd_slice/$(2).tcl
 
@@ -79,7 +84,7 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.stamp
 	  PERIOD_PS=$(PERIOD_PS) $(YOSYS) -c flow/synth.tcl -q -l $(SLICE_DIR)/logs/1_synth.log,$(SLICE_DIR),1_synth)
 
 $(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/floorplan.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/pqd_slice/floorplan.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/floorplan.stamp
 	$(call timed,$(call slice_openroad,2_1_floorplan,floorplan),$(SLICE_DIR),2_1_floorplan)
@@ -99,32 +104,32 @@ $(SLICE_DIR)/2_2_pdn.odb: $(SLICE_DIR)/pdn.stamp
 	$(call timed,$(call slice_openroad,2_2_pdn,pdn),$(SLICE_DIR),2_2_pdn)
 
 $(SLICE_DIR)/global.stamp: $(SLICE_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/global_place.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/pqd_slice/global_place.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/3_2_place_gp.odb: $(SLICE_DIR)/global.stamp
 	$(call timed,$(call slice_openroad,3_2_place_gp,global_place),$(SLICE_DIR),3_2_place_gp)
 
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/3_2_place_gp.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/place.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/pqd_slice/place.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.stamp
 	$(call timed,$(call slice_openroad,3_place,place),$(SLICE_DIR),3_place)
 
 $(SLICE_DIR)/report.stamp: $(SLICE_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/report.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/pqd_slice/report.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/reports/3_place.summary.txt: $(SLICE_DIR)/report.stamp
 	$(call timed,STAGE=3_place $(call slice_openroad,3_place_report,report),$(SLICE_DIR),3_place_report)
 
 $(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/clock_tree.tcl flow/pqd_slice/cts.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/clock_tree.tcl flow/pqd_slice/cts.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/cts.stamp
 	@mkdir -p $(SLICE_DIR)/reports
 	$(call timed,$(call slice_openroad,4_cts,cts),$(SLICE_DIR),4_cts)
 
 $(SLICE_DIR)/global_route.stamp: $(SLICE_DIR)/4_cts.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/pqd_slice/global_route.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/pqd_slice/global_route.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/global_route.stamp
 	$(call timed,$(call slice_openroad,5_1_grt,global_route),$(SLICE_DIR),5_1_grt)
@@ -136,7 +141,7 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/detail_route.stamp
 	$(call timed,$(call slice_openroad,5_2_route,detail_route),$(SLICE_DIR),5_2_route)
 
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/eco_route.tcl flow/pqd_slice/eco.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/eco_route.tcl flow/pqd_slice/eco.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/eco.stamp
 	$(call timed,$(call slice_openroad,5_3_eco,eco),$(SLICE_DIR),5_3_eco)
@@ -229,10 +234,10 @@ $(SLICE_DIR)/pqd_slice.pins.csv: $(SLICE_DIR)/6_final.odb flow/pin_order.tcl
 # the parasitics they were written from, netlist and constraints.
 HANDOFF_DIR ?= build/handoff
 SLICE_HANDOFF := $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pqd_slice.lef $(SLICE_DIR)/6_final.v \
-  $(SLICE_DIR)/pqd_slice.pins.csv $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) \
+  $(SLICE_DIR)/pqd_slice.pins.csv $(SLICE_FUNC_SDC) $(SLICE_FUNC_1200_SDC) $(SLICE_SHIFT_SDC) \
   $(foreach view,ss tt ff,$(SLICE_DIR)/pqd_slice_$(view).lib)
 TOP_HANDOFF = $(TOP_DIR)/6_final.gds $(TOP_DIR)/pqd_top.lef $(TOP_DIR)/6_final.v \
-  constraints/pqd_top.func.sdc constraints/pqd_top.shift.sdc \
+  $(TOP_FUNC_SDC) $(TOP_FUNC_1200_SDC) $(TOP_SHIFT_SDC) \
   $(foreach view,ss tt ff,$(TOP_DIR)/pqd_top_$(view).lib)
 
 handoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
@@ -252,30 +257,47 @@ outline_pqd_top := 522 250
 
 handoff-signoff: handoff
 	@for level in pqd_slice pqd_top; do \
-	  for file in activity/activity.tcl ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
-	    test -s build/signoff/$$level/$$file || { echo "handoff-signoff: no build/signoff/$$level/$$file; run signoff on $$level first"; exit 1; }; \
+	  for run in $$level $(addprefix $$level,$(GRADES)); do \
+	    for file in activity/activity.tcl ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
+	      test -s build/signoff/$$run/$$file || { echo "handoff-signoff: no build/signoff/$$run/$$file; run signoff on $$run first"; exit 1; }; \
+	    done; \
 	  done; \
 	done
-	for level in pqd_slice pqd_top; do \
-	  cp build/signoff/$$level/activity/activity.tcl $(HANDOFF_DIR)/$$level/$${level}_virus_activity.tcl || exit 1; \
-	  for rail in VDD VSS; do \
-	    cp build/signoff/$$level/ir/$$rail.voltage.csv $(HANDOFF_DIR)/$$level/$${level}_ir_$$rail.csv || exit 1; \
+	for pair in "pqd_slice $(outline_pqd_slice)" "pqd_top $(outline_pqd_top)"; do \
+	  set -- $$pair; level=$$1; shift; outline="$$*"; \
+	  for run in $$level $(addprefix $$level,$(GRADES)); do \
+	    cp build/signoff/$$run/activity/activity.tcl $(HANDOFF_DIR)/$$level/$${run}_virus_activity.tcl || exit 1; \
+	    for rail in VDD VSS; do \
+	      cp build/signoff/$$run/ir/$$rail.voltage.csv $(HANDOFF_DIR)/$$level/$${run}_ir_$$rail.csv || exit 1; \
+	      python3 scripts/ir_map.py $(HANDOFF_DIR)/$$level/$${run}_ir_$$rail.csv $$rail 0.7 $$outline \
+	        $(HANDOFF_DIR)/$$level/$${run}_ir_$$rail.png || exit 1; \
+	    done; \
 	  done; \
 	done
-	python3 scripts/ir_map.py $(HANDOFF_DIR)/pqd_slice/pqd_slice_ir_VDD.csv VDD 0.7 $(outline_pqd_slice) $(HANDOFF_DIR)/pqd_slice/pqd_slice_ir_VDD.png
-	python3 scripts/ir_map.py $(HANDOFF_DIR)/pqd_slice/pqd_slice_ir_VSS.csv VSS 0.7 $(outline_pqd_slice) $(HANDOFF_DIR)/pqd_slice/pqd_slice_ir_VSS.png
-	python3 scripts/ir_map.py $(HANDOFF_DIR)/pqd_top/pqd_top_ir_VDD.csv VDD 0.7 $(outline_pqd_top) $(HANDOFF_DIR)/pqd_top/pqd_top_ir_VDD.png
-	python3 scripts/ir_map.py $(HANDOFF_DIR)/pqd_top/pqd_top_ir_VSS.csv VSS 0.7 $(outline_pqd_top) $(HANDOFF_DIR)/pqd_top/pqd_top_ir_VSS.png
 	python3 scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/manifest.rst
 
 # full sign-off
 # Both levels to GDS and their hand-off views, then signoff on each level in
-# full and the project's own checks on the final netlists. Every step runs,
-# and the target fails at the end if any of them failed.
+# full at both grades and the project's own checks on the final netlists.
+# The two grades of a level run side by side, each with its log beside its
+# run folder, which a run empties. Every step runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_THREADS ?= 7
+
 signoff: handoff
-	@failed=""; \
+	@mkdir -p build/signoff; \
+	failed=""; \
 	for level in pqd_slice pqd_top; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \
+	  pids=""; \
+	  for grade in "" $(GRADES); do \
+	    signoff run signoff/$$level.toml -D grade=$$grade -j $(SIGNOFF_THREADS) > build/signoff/$$level$$grade.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  set -- $$pids; \
+	  for grade in "" $(GRADES); do \
+	    wait $$1 || failed="$$failed $$level$$grade"; shift; \
+	    cat build/signoff/$$level$$grade.log; \
+	  done; \
 	done; \
 	for check in figures scan xcheck-netlist handoff-signoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -350,8 +372,8 @@ figures:
 	  SLICE_DB=$(SLICE_DB) TOP_DB=$(TOP_DB) SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
 	  SLICE_SPEF_SS=$(SLICE_SPEF_SS) SLICE_SPEF_FF=$(SLICE_SPEF_FF) \
 	  TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
-	  TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
-	  SLICE_FUNC_SDC=$(SLICE_FUNC_SDC) SLICE_SHIFT_SDC=$(SLICE_SHIFT_SDC) \
+	  TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_FUNC_1200_SDC=$(TOP_FUNC_1200_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	  SLICE_FUNC_SDC=$(SLICE_FUNC_SDC) SLICE_FUNC_1200_SDC=$(SLICE_FUNC_1200_SDC) SLICE_SHIFT_SDC=$(SLICE_SHIFT_SDC) \
 	  ALLOW_MISSING_PARASITICS=$(ALLOW_MISSING_PARASITICS) IDEAL_CLOCKS=$(IDEAL_CLOCKS) \
 	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
 	  PORT_SPREAD_LIMIT_PS=$(PORT_SPREAD_LIMIT_PS) UTILIZATION_LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) \
@@ -365,7 +387,7 @@ figures:
 # with the extracted wires of the detailed route and the final slice views.
 # input-hold-tree reads the tree stage's database on placement estimates.
 .PHONY: input-hold input-hold-tree
-input_hold = mkdir -p $(TOP_DIR)/reports && DB=$(1) SPEF=$(2) STAGE='$(3)' MARGIN=$(4) FUNC_SDC=$(TOP_FUNC_SDC) \
+input_hold = mkdir -p $(TOP_DIR)/reports && DB=$(1) SPEF=$(2) STAGE='$(3)' MARGIN=$(4) FUNC_SDC=$(TOP_FUNC_1200_SDC) \
   SLICE_LIB=$(5) SLICE_LIB_FF=$(6) OUT=$(TOP_DIR)/reports/$(7).txt \
   $(OPENROAD) -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(7).log -exit scripts/input_hold.tcl \
   && cat $(TOP_DIR)/reports/$(7).txt

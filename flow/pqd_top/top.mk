@@ -11,10 +11,12 @@ SLICE_FINAL_LIB ?= $(SLICE_DIR)/pqd_slice_ss.lib
 SLICE_FINAL_LIB_FF ?= $(SLICE_DIR)/pqd_slice_ff.lib
 SLICE_FINAL_LATENCY ?= $(SLICE_DIR)/pqd_slice_ss.insertion.txt
 TOP_FUNC_SDC ?= constraints/pqd_top.func.sdc
+TOP_FUNC_1200_SDC ?= constraints/pqd_top.func-1200.sdc
+TOP_FLOW_SDCS := $(TOP_FUNC_1200_SDC) $(TOP_FUNC_SDC)
 TOP_FLOW := flow/pqd_top/libraries.tcl flow/remove_unloaded.tcl
 PYTHON_EXE ?= python3
 
-TOP_ENV = OUT_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/1_synth.v FUNC_SDC=$(TOP_FUNC_SDC) \
+TOP_ENV = OUT_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/1_synth.v FUNC_SDC=$(TOP_FUNC_1200_SDC) \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF) SLICE_LATENCY=$(SLICE_LATENCY)
 # A third argument sets variables after TOP_ENV, so that they win over it.
 top_openroad = $(TOP_ENV) $(3) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
@@ -45,7 +47,7 @@ $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(call timed,$(call top_openroad,2_2_pdn,pdn),$(TOP_DIR),2_2_pdn)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,$(TOP_DIR)/2_2_pdn.odb $(SLICE_LIB) $(TOP_FUNC_SDC) $(TOP_FLOW) flow/pqd_top/place.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_DIR)/2_2_pdn.odb $(SLICE_LIB) $(TOP_FLOW_SDCS) $(TOP_FLOW) flow/pqd_top/place.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 	$(call timed,$(call top_openroad,3_place,place),$(TOP_DIR),3_place)
@@ -58,14 +60,14 @@ $(TOP_DIR)/reports/3_place.png: $(TOP_DIR)/3_place.odb flow/pqd_top/picture.py f
 $(SLICE_LATENCY): $(SLICE_LIB)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/3_place.odb $(SLICE_LIB_FF) $(SLICE_LATENCY) FORCE
-	$(call stamp,$(TOP_DIR)/3_place.odb $(SLICE_LIB) $(SLICE_LIB_FF) $(SLICE_LATENCY) $(TOP_FUNC_SDC) flow/pqd_top/corners.tcl \
+	$(call stamp,$(TOP_DIR)/3_place.odb $(SLICE_LIB) $(SLICE_LIB_FF) $(SLICE_LATENCY) $(TOP_FLOW_SDCS) flow/pqd_top/corners.tcl flow/vt_swap.tcl \
 	  flow/remove_unloaded.tcl flow/clock_tree.tcl flow/clock_arrival.tcl flow/pqd_top/cts.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
 	$(call timed,$(call top_openroad,4_cts,cts),$(TOP_DIR),4_cts)
 
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/4_cts.odb FORCE
-	$(call stamp,$(TOP_DIR)/4_cts.odb $(SLICE_LIB) $(SLICE_LIB_FF) $(TOP_FUNC_SDC) flow/pqd_top/corners.tcl flow/pqd_top/global_route.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_DIR)/4_cts.odb $(SLICE_LIB) $(SLICE_LIB_FF) $(TOP_FLOW_SDCS) flow/pqd_top/corners.tcl flow/vt_swap.tcl flow/pqd_top/global_route.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/global_route.stamp
 	$(call timed,$(call top_openroad,5_1_grt,global_route),$(TOP_DIR),5_1_grt)
@@ -79,8 +81,8 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/detail_route.stamp
 $(SLICE_FINAL_LATENCY): $(SLICE_FINAL_LIB)
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(SLICE_FINAL_LATENCY) FORCE
-	$(call stamp,$(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(SLICE_FINAL_LATENCY) $(TOP_FUNC_SDC) \
-	  flow/pqd_top/corners.tcl flow/clock_arrival.tcl flow/eco_route.tcl flow/pqd_top/clock_balance.tcl flow/pqd_top/eco.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(SLICE_FINAL_LATENCY) $(TOP_FLOW_SDCS) \
+	  flow/pqd_top/corners.tcl flow/vt_swap.tcl flow/clock_arrival.tcl flow/eco_route.tcl flow/pqd_top/clock_balance.tcl flow/pqd_top/eco.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
 	$(call timed,$(call top_openroad,5_3_eco,eco,SLICE_LIB=$(SLICE_FINAL_LIB) SLICE_LIB_FF=$(SLICE_FINAL_LIB_FF) \
