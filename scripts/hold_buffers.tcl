@@ -1,4 +1,5 @@
 read_db $::env(DB)
+source [file join [file dirname [info script]] .. flow hold_report.tcl]
 set block [ord::get_db_block]
 
 # Hold buffers are the cells that the resizer's hold repair named hold<n>.
@@ -55,10 +56,9 @@ proc class_of {inst} {
   set slice [expr {[[ord::get_db_block] getName] eq "pqd_slice"}]
   lassign [chain_source [[$inst findITerm A] getNet]] kind name master
   if {$kind eq "port"} {
-    switch -glob -- $name {
-      s_axis_* { return "stream inputs" }
-      tile_credit* { return "credit inputs" }
-      scan_in* { return "scan shift" }
+    set class [port_class $name]
+    if {$class ne ""} {
+      return $class
     }
     if {$slice} {
       return "slice boundary"

@@ -3,9 +3,9 @@ import statistics
 import sys
 
 CLASSES = (
-    ("T1 inputs", re.compile(r"^t1_.*/D$")),
-    ("scan inputs", re.compile(r"/SI$|^scan_out")),
-    ("slice inputs", re.compile(r"^u_slice_\d+/")),
+    ("before T1", re.compile(r"^t1_.*/D$")),
+    ("scan shift", re.compile(r"/SI$|^scan_out")),
+    ("slice boundary", re.compile(r"^u_slice_\d+/")),
     ("strip inputs", re.compile(r"^(tile_data|tile_valid|credit).*/D$")),
     ("output ports", re.compile(r"^[a-z_]+(\[\d+\])?$")),
 )

@@ -1,5 +1,6 @@
 read_db $::env(DB)
 source [file join [file dirname [info script]] .. flow pqd_top corners.tcl]
+source [file join [file dirname [info script]] .. flow hold_report.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
@@ -49,11 +50,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 proc endpoint_class {path} {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  switch -glob -- $start {
-    s_axis_* { return "stream inputs" }
-    tile_credit* { return "credit inputs" }
-    scan_in* { return "scan shift" }
-    t1_* { return "from T1" }
+  set class [port_class $start]
+  if {$class ne ""} {
+    return $class
+  }
+  if {[string match t1_* $start]} {
+    return "from T1"
   }
   if {[string match */SI $end] || [string match scan_out* $end]} {
     return "scan shift"
