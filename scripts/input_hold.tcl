@@ -44,12 +44,7 @@ foreach {group pattern} {stream {s_axis_tdata* s_axis_tkeep* s_axis_tvalid s_axi
 }
 
 # every endpoint below the margin
-# Hold repair sees the checks of both modes at once, so the test inputs are
-# free here as they are there.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-proc endpoint_class {path} {
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
+proc endpoint_class {start end} {
   set class [port_class $start]
   if {$class ne ""} {
     return $class
@@ -73,8 +68,9 @@ set slacks [dict create]
 foreach class $classes {
   dict set slacks $class {}
 }
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
-  dict lappend slacks [endpoint_class $path] [get_property $path slack]
+foreach endpoint [hold_endpoints $margin] {
+  lassign $endpoint start end slack
+  dict lappend slacks [endpoint_class $start $end] $slack
 }
 puts $file ""
 puts $file "endpoints below the $margin ps margin at FF, test inputs free, by class of path"

@@ -1,6 +1,7 @@
 read_db $::env(OUT_DIR)/5_2_route.odb
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../eco_route.tcl
+source [file dirname [info script]]/../hold_report.tcl
 set block [ord::get_db_block]
 set reports $::env(OUT_DIR)/reports
 
@@ -39,13 +40,12 @@ eco_repair $::env(OUT_DIR)/5_3_eco.before.spef {HB1xp67_ASAP7_75t_R HB2xp67_ASAP
 # The hold margin covers what the reroute below moves. Slacks at FF as the
 # repair left them are kept, to be set beside those after the reroute.
 proc hold_slacks {file_name} {
-  unset_case_analysis [get_ports {scan_en scan_mode}]
   set file [open $file_name w]
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 40 -group_path_count 1000000 -endpoint_path_count 1] {
-    puts $file [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  foreach endpoint [hold_endpoints 40] {
+    lassign $endpoint start end slack
+    puts $file [format "%s %.2f" $end $slack]
   }
   close $file
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 hold_slacks $reports/5_3_eco.hold_repaired.txt
 eco_route $reports/5_3_eco.drc.rpt -droute_end_iter 7
