@@ -9,7 +9,11 @@ BANK_LIB ?= $(KIT_DIR)/fakeram_256x64.lib
 BANK_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 PERIOD_PS := 888.889
 
-export PLATFORM_DIR THREADS BANK_LIB BANK_LEF
+# Hold repair after routing keeps 12 ps at FF at both levels, which covers
+# what the full reroute after it moves.
+HOLD_MARGIN_PS := 12
+
+export PLATFORM_DIR THREADS BANK_LIB BANK_LEF HOLD_MARGIN_PS
 export YOSYS_MAX_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 
@@ -136,7 +140,7 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/detail_route.stamp
 	$(call timed,$(call slice_openroad,5_2_route,detail_route),$(SLICE_DIR),5_2_route)
 
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/eco_route.tcl flow/pqd_slice/eco.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC) flow/eco_route.tcl flow/pqd_slice/eco.tcl,$(HOLD_MARGIN_PS) $(TOOL_VERSIONS))
 
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/eco.stamp
 	$(call timed,$(call slice_openroad,5_3_eco,eco),$(SLICE_DIR),5_3_eco)
@@ -363,7 +367,11 @@ figures:
 # repair starts from, and the minimum input delay that would need none. The
 # ECO stage writes its database after the balance and before repair, read
 # with the extracted wires of the detailed route and the final slice views.
-# input-hold-tree reads the tree stage's database on placement estimates.
+# input-hold-tree reads the tree stage's database on placement estimates, at
+# 10 ps, the margin at which the tree stage repaired hold before that repair
+# moved to the ECO stage, so that its figures compare with the run records
+# of that time.
+TREE_HOLD_MARGIN_PS := 10
 .PHONY: input-hold input-hold-tree
 input_hold = mkdir -p $(TOP_DIR)/reports && DB=$(1) SPEF=$(2) STAGE='$(3)' MARGIN=$(4) FUNC_SDC=$(TOP_FUNC_SDC) \
   SLICE_LIB=$(5) SLICE_LIB_FF=$(6) OUT=$(TOP_DIR)/reports/$(7).txt \
@@ -371,10 +379,10 @@ input_hold = mkdir -p $(TOP_DIR)/reports && DB=$(1) SPEF=$(2) STAGE='$(3)' MARGI
   && cat $(TOP_DIR)/reports/$(7).txt
 
 input-hold: $(TOP_DIR)/5_3_eco.odb
-	$(call input_hold,$(TOP_DIR)/5_3_eco.balanced.odb,$(TOP_DIR)/5_3_eco.before.spef,ECO stage after the balance before repair,12,$(SLICE_FINAL_LIB),$(SLICE_FINAL_LIB_FF),input_hold)
+	$(call input_hold,$(TOP_DIR)/5_3_eco.balanced.odb,$(TOP_DIR)/5_3_eco.before.spef,ECO stage after the balance before repair,$(HOLD_MARGIN_PS),$(SLICE_FINAL_LIB),$(SLICE_FINAL_LIB_FF),input_hold)
 
 input-hold-tree: $(TOP_DIR)/4_1_cts.odb
-	$(call input_hold,$<,,tree stage before repair,10,$(SLICE_LIB),$(SLICE_LIB_FF),input_hold_tree)
+	$(call input_hold,$<,,tree stage before repair,$(TREE_HOLD_MARGIN_PS),$(SLICE_LIB),$(SLICE_LIB_FF),input_hold_tree)
 
 # hold buffers by class
 # The cells of each level's final database that hold repair added, classed

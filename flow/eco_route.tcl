@@ -55,13 +55,14 @@ proc eco_repair {spef {hold_cells {}}} {
   # setup, then hold in both modes
   read_spef $spef
   repair_timing -setup -setup_margin 2 -repair_tns 100
+  set margin $::env(HOLD_MARGIN_PS)
   unset_case_analysis $test_inputs
   if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 12
+    repair_timing -hold -hold_margin $margin
     set_dont_use $hold_cells
   }
-  repair_timing -hold -hold_margin 12
+  repair_timing -hold -hold_margin $margin
   set_case_analysis 0 $test_inputs
 }
 

@@ -80,7 +80,7 @@ $(SLICE_FINAL_LATENCY): $(SLICE_FINAL_LIB)
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(SLICE_FINAL_LATENCY) FORCE
 	$(call stamp,$(TOP_DIR)/5_2_route.odb $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(SLICE_FINAL_LATENCY) $(TOP_FUNC_SDC) \
-	  flow/pqd_top/corners.tcl flow/clock_arrival.tcl flow/eco_route.tcl flow/hold_report.tcl flow/pqd_top/clock_balance.tcl flow/pqd_top/eco.tcl,$(TOOL_VERSIONS))
+	  flow/pqd_top/corners.tcl flow/clock_arrival.tcl flow/eco_route.tcl flow/hold_report.tcl flow/pqd_top/clock_balance.tcl flow/pqd_top/eco.tcl,$(HOLD_MARGIN_PS) $(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
 	$(call timed,$(call top_openroad,5_3_eco,eco,SLICE_LIB=$(SLICE_FINAL_LIB) SLICE_LIB_FF=$(SLICE_FINAL_LIB_FF) \
