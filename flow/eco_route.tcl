@@ -26,10 +26,12 @@ proc eco_begin {} {
 # mode func, such as rst_n through the synchronizer's bypass. The full
 # reroute takes the clock nets up too, and moved hold in the slice by up to
 # 9 ps, which the margin covers.
-# Cells named in hold_cells are freed for a first hold repair alone. The
-# resizer takes one of them for every insertion, and in the top it left two
-# stream inputs unrepaired whose registers sit far from their input buffers,
-# so a second repair with buffers takes what is left.
+# A level can free cells in hold_cells for a first hold repair alone. The
+# resizer takes one of them for every insertion, and in the top, which frees
+# the kit's delay cells, it left two stream inputs unrepaired whose
+# registers sit far from their input buffers. The repair with buffers that
+# follows takes what is left, and it is the only hold repair of a level that
+# frees no cells, such as the slice.
 proc eco_repair {spef {hold_cells {}}} {
   set test_inputs [get_ports {scan_en scan_mode}]
 
