@@ -90,8 +90,13 @@ proc part_pins {} {
 # Stages are whole, so a group of arrivals is brought towards a common
 # arrival, chosen within two stages after the latest, for which the spread
 # left over is least. The result is the number of stages for each.
+# Spreads within 0.05 ps of the best so far count as equal, and of equal
+# choices the lowest common arrival is kept, which adds the fewest stages.
+# Common arrivals are tried from the latest upwards, so a later try wins
+# only with a spread lower by more than that.
 proc stage_counts {arrivals stage} {
   set latest [tcl::mathfunc::max {*}$arrivals]
+  set equal_within 0.05
   set best {}
   set best_spread inf
   for {set step 0} {$step <= 40} {incr step} {
@@ -99,7 +104,7 @@ proc stage_counts {arrivals stage} {
     set counts [lmap value $arrivals {expr {max(0, round(($reference - $value) / $stage))}}]
     set after [lmap value $arrivals count $counts {expr {$value + $count * $stage}}]
     set spread [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]
-    if {$spread < $best_spread - 0.05} {
+    if {$spread < $best_spread - $equal_within} {
       set best $counts
       set best_spread $spread
     }
