@@ -104,10 +104,13 @@ foreach side {west east} sign {-1 1} {
 # A BUFx2 right under each slice pin makes every branch net drive four equal
 # loads. The ECO stage balances the pins on extracted wires by delay stages
 # behind these buffers, so the tree is routed with them from the start.
+proc buffer_in_front {load name x y} {
+  set net [$load getNet]
+  $load disconnect
+  $load connect [trunk_buffer $name $x $net BUFx2_ASAP7_75t_L $y]
+}
 foreach iterm $slice_pins {
-  set branch_net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [trunk_buffer clock_pin_[[$iterm getInst] getName] [pin_x $iterm] $branch_net BUFx2_ASAP7_75t_L]
+  buffer_in_front $iterm clock_pin_[[$iterm getInst] getName] [pin_x $iterm] $trunk_y
 }
 
 # register taps
@@ -208,12 +211,9 @@ dict for {part part_taps} $taps {
 # its branch.
 dict for {part part_taps} $tap_buffers {
   foreach tap $part_taps {
-    set input [$tap findITerm A]
-    set branch_net [$input getNet]
     lassign [$tap getLocation] x y
-    $input disconnect
-    $input connect [trunk_buffer clock_tap_[string range [$tap getName] 6 end] [expr {$x / double($dbu)}] \
-      $branch_net BUFx2_ASAP7_75t_L [expr {$y / double($dbu)}]]
+    buffer_in_front [$tap findITerm A] clock_tap_[string range [$tap getName] 6 end] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
   }
 }
 
