@@ -76,7 +76,12 @@ routing and repair after routing; both full sign-off runs; the flat
 figures across the hierarchy; the hand-off views (`make handoff
 handoff-signoff`); the release builds of release 1.0 and release 1.1;
 the top's hold repair on the balanced tree, with scan chains by stretch,
-at 3.6% of the top's cells.
+at 3.6% of the top's cells; the repeats that release 1.1 left in the flow
+and report scripts, removed after it. The top's tree stage and the hold
+reports read byte for byte as in release 1.1's build, and the ECO stages,
+which were not run again, are given the same commands. The hold drift
+report's classes T1 inputs, scan inputs and slice inputs are now before
+T1, scan shift and slice boundary, the names of the other hold reports.
 
 Open:
 
@@ -87,19 +92,11 @@ Open:
 - Flat hold at FF is 3.2 ps, inside a slice on a layout table path that
   the slice's own run reads the same. Paths from the slices into the top's
   registers hold by 3.9 ps at SS.
-- Repeats left in the flow and report scripts: endpoints are classed three
-  times (input hold, hold buffers and hold drift reports) under different
-  class names; the ECO stage's per-endpoint hold listing repeats the input
-  hold report's loop; the hold margin of 12 ps is written in three places,
-  and the tree-stage input hold report still reads at 10 ps; the tree
-  stage wraps slice pins and taps in buffers with two loops where one
-  procedure would serve; the shared repair procedure's comment names the
-  top's stream inputs. They were left so that release 1.1 and the runs
-  before it stay repeatable from their commits, since each would change a
-  script that they ran.
-- The tap balance adds one stage to nearly every spine tap where fewer
-  would give the same spread, since its stage chooser takes the first of
-  equal choices.
+- The tap balance gave every strip tap of release 1.1 at least one stage,
+  where one stage fewer on each would leave the same spread by the
+  chooser's own figures. The chooser tries common arrivals only from the
+  latest tap upwards, and trying lower ones would change release 1.1's
+  balance.
 - Signoff's DRC judges a random draw of windows at each level. The kit
   has no antenna rules, so that check has nothing to judge, and no LVS
   deck, so signoff's LVS traces metal and vias to the cells' pins. Both
