@@ -1,8 +1,10 @@
 set start [clock seconds]
 set mode $::env(MODE)
+set grade $::env(GRADE)
 set corner $::env(CORNER)
 set corner_code [dict get {slow SS fast FF} $corner]
-set session $::env(SESSION_DIR)/${mode}_$corner_code
+set mode_label $mode$grade
+set session $::env(SESSION_DIR)/${mode_label}_$corner_code
 set ideal_clocks [expr {$::env(IDEAL_CLOCKS) eq "1"}]
 set allow_missing_parasitics [expr {$::env(ALLOW_MISSING_PARASITICS) eq "1"}]
 set slices {}
@@ -165,9 +167,23 @@ if {[llength $unmatched]} {
 }
 
 # The bank derates stand in the slice's constraints, where the banks are, so
-# they are taken from there.
+# they are taken from there. A grade's constraints source the base file, so
+# the files that they source are read too.
+proc sdc_lines {path} {
+  set lines {}
+  foreach line [split [text_of $path] \n] {
+    if {[regexp {^source (\S+)$} $line -> sourced]} {
+      need_file $sourced "constraints sourced by $path"
+      lappend lines {*}[sdc_lines $sourced]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
 set bank_derates 0
-foreach line [split [text_of $::env(SLICE_SDC)] \n] {
+foreach line [sdc_lines $::env(SLICE_SDC)] {
   if {[regexp {^set_timing_derate .*fakeram_256x64} $line]} {
     eval $line
     incr bank_derates
@@ -317,7 +333,7 @@ if {$wired} {
     set verdict [expr {$missing_count || $partial_count ? "FAIL" : "pass"}]
     set kinds [join [lmap {kind count} [lsort -stride 2 -index 0 [dict get $open_kinds $level]] {string cat "$count $kind"}] ", "]
     lappend parasitic_lines [format "%-5s %-2s  parasitics %-9s %6d drivers  %6d annotated  %4d without parasitics  %4d partly  %4d with no net  %-4s  %s" \
-      $mode $corner_code $level [dict get $drivers $level] $annotated $missing_count $partial_count $open_count $verdict $kinds]
+      $mode_label $corner_code $level [dict get $drivers $level] $annotated $missing_count $partial_count $open_count $verdict $kinds]
     if {$verdict ne "pass"} {
       lappend failures "$level with $missing_count drivers unannotated and $partial_count partly, first [lindex [concat [dict get $missing $level] [dict get $partly $level]] 0]"
     }
@@ -343,7 +359,7 @@ if {$wired} {
   set wire_ratio [expr {$wire_timed / $wire_files}]
   set verdict [expr {abs($wire_ratio - 1.0) > 0.001 ? "FAIL" : "pass"}]
   lappend parasitic_lines [format "%-5s %-2s  wire capacitance timed %8.3f pF  in the SPEF files %8.3f pF  %-4s" \
-    $mode $corner_code [expr {$wire_timed * 1e12}] [expr {$wire_files * 1e12}] $verdict]
+    $mode_label $corner_code [expr {$wire_timed * 1e12}] [expr {$wire_files * 1e12}] $verdict]
   if {$verdict ne "pass"} {
     lappend failures "the timer sees [format %.3f [expr {$wire_timed * 1e12}]] pF of wire, the SPEF files hold [format %.3f [expr {$wire_files * 1e12}]] pF"
   }
@@ -418,7 +434,7 @@ foreach value [list $setup $hold] {
   }
 }
 set timing_lines [list [format "%-5s %-2s  setup %8s ps  TNS %9s ps  hold %8s ps  TNS %9s ps  %-4s  %s" \
-  $mode $corner_code [expr {$setup eq "" ? "no path" : $setup}] $setup_tns \
+  $mode_label $corner_code [expr {$setup eq "" ? "no path" : $setup}] $setup_tns \
   [expr {$hold eq "" ? "no path" : $hold}] $hold_tns $verdict $basis]]
 
 # slack by group
@@ -445,9 +461,9 @@ foreach {group label from to} $groups {
       lappend grouped [lindex $value 0]
     }
   }
-  lappend timing_lines [format "%-5s %-2s    %-26s setup %11s  hold %11s" $mode $corner_code $label $group_setup $group_hold]
-  lappend timing_lines [format "%-5s %-2s      setup %s" $mode $corner_code [expr {$setup_path eq "" ? "none" : $setup_path}]]
-  lappend timing_lines [format "%-5s %-2s      hold  %s" $mode $corner_code [expr {$hold_path eq "" ? "none" : $hold_path}]]
+  lappend timing_lines [format "%-5s %-2s    %-26s setup %11s  hold %11s" $mode_label $corner_code $label $group_setup $group_hold]
+  lappend timing_lines [format "%-5s %-2s      setup %s" $mode_label $corner_code [expr {$setup_path eq "" ? "none" : $setup_path}]]
+  lappend timing_lines [format "%-5s %-2s      hold  %s" $mode_label $corner_code [expr {$hold_path eq "" ? "none" : $hold_path}]]
 }
 
 # Every path starts at a port or a register and ends at one, so the groups
@@ -470,7 +486,9 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $session.paths.txt
 
 set clock_verdict pass
-if {$mode eq "func"} {
+# No clock arrival depends on the period, so the clock figures are taken at
+# the 1.125 GHz grade alone.
+if {$mode eq "func" && $grade eq ""} {
   source [file join [file dirname [info script]] clock_tree.tcl]
 }
 puts "session time [expr {[clock seconds] - $start}] s"

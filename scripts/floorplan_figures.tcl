@@ -74,6 +74,31 @@ set slvt_share [expr {100.0 * [dict get $flavours SL] / $cells}]
 figure slvt_share $slvt_share % $slvt_limit
 lappend lines [format "%-6s   %d cells: %d LVT, %d RVT, %d SLVT" $level $cells \
   [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]]
+set file [open $::env(CELL_FILE) w]
+puts $file [list cells $cells {*}$flavours]
+close $file
+
+# SLVT share across the hierarchy
+# The slice's counts come from its own session, which runs first.
+if {$level eq "top"} {
+  set slice_file $::env(SLICE_CELL_FILE)
+  if {![file readable $slice_file]} {
+    lappend lines [format "%-6s %-15s  FAIL  no slice cell counts at %s" $level slvt_hierarchy $slice_file]
+    incr failures
+  } else {
+    set file [open $slice_file]
+    set slice_counts [read -nonewline $file]
+    close $file
+    set copies [llength $slices]
+    set own [list cells $cells {*}$flavours]
+    foreach key {cells L R SL} {
+      dict set hierarchy $key [expr {[dict get $own $key] + $copies * [dict get $slice_counts $key]}]
+    }
+    figure slvt_hierarchy [expr {100.0 * [dict get $hierarchy SL] / [dict get $hierarchy cells]}] % $slvt_limit
+    lappend lines [format "%-6s   %d cells in the top and %d slices: %d LVT, %d RVT, %d SLVT" $level \
+      [dict get $hierarchy cells] $copies [dict get $hierarchy L] [dict get $hierarchy R] [dict get $hierarchy SL]]
+  }
+}
 
 # slice utilization
 # cells, banks and taps over the core area
