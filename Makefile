@@ -145,11 +145,7 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/detail_route.stamp
 	$(call timed,$(call slice_openroad,5_2_route,detail_route),$(SLICE_DIR),5_2_route)
 
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
-<<<<<<< HEAD
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/eco_route.tcl flow/pqd_slice/eco.tcl,$(TOOL_VERSIONS))
-=======
 	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/eco_route.tcl flow/pqd_slice/eco.tcl,$(HOLD_MARGIN_PS) $(TOOL_VERSIONS))
->>>>>>> cleanups
 
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/eco.stamp
 	$(call timed,$(call slice_openroad,5_3_eco,eco),$(SLICE_DIR),5_3_eco)
@@ -287,31 +283,37 @@ handoff-signoff: handoff
 # full sign-off
 # Both levels to GDS and their hand-off views, then signoff on each level in
 # full at both grades and the project's own checks on the final netlists.
-# The two grades of a level run side by side, each with its log beside its
+# The slice's runs start once the slice is built, beside the top's flow, and
+# the two grades of a level run side by side, each with its log beside its
 # run folder, which a run empties. Every step runs, and the target fails at
 # the end if any of them failed.
 SIGNOFF_THREADS ?= 7
 
-signoff: handoff
-	@mkdir -p build/signoff; \
-	failed=""; \
-	for level in pqd_slice pqd_top; do \
-	  pids=""; \
-	  for grade in "" $(GRADES); do \
-	    signoff run signoff/$$level.toml -D grade=$$grade -j $(SIGNOFF_THREADS) > build/signoff/$$level$$grade.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  set -- $$pids; \
-	  for grade in "" $(GRADES); do \
-	    wait $$1 || failed="$$failed $$level$$grade"; shift; \
-	    cat build/signoff/$$level$$grade.log; \
-	  done; \
-	done; \
+signoff_level = mkdir -p build/signoff; rm -f build/signoff/$(1).failed; pids=""; \
+  for grade in "" $(GRADES); do \
+    signoff run signoff/$(1).toml -D grade=$$grade -j $(SIGNOFF_THREADS) > build/signoff/$(1)$$grade.log 2>&1 & \
+    pids="$$pids $$!"; \
+  done; \
+  set -- $$pids; \
+  for grade in "" $(GRADES); do \
+    wait $$1 || echo "$(1)$$grade" >> build/signoff/$(1).failed; shift; \
+    cat build/signoff/$(1)$$grade.log; \
+  done
+
+.PHONY: signoff-slice signoff-top
+signoff-slice: $(SLICE_HANDOFF)
+	@$(call signoff_level,pqd_slice)
+
+signoff-top: $(TOP_HANDOFF) signoff-slice
+	@$(call signoff_level,pqd_top)
+
+signoff: signoff-slice signoff-top handoff
+	@failed="$$(cat build/signoff/pqd_slice.failed build/signoff/pqd_top.failed 2>/dev/null | tr '\n' ' ')"; \
 	for check in figures scan xcheck-netlist handoff-signoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: no step failed; each level's verdict is the last line of its run"
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	echo "signoff: no step failed; each run's verdict is the last line of its log"
 
 # continuous integration
 # The slice flow through global placement, which stops on a constraint that
