@@ -151,7 +151,7 @@ $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/eco.stamp
 	$(call timed,$(call slice_openroad,5_3_eco,eco),$(SLICE_DIR),5_3_eco)
 
 $(SLICE_DIR)/finish.stamp: $(SLICE_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) flow/fill.tcl flow/pqd_slice/finish.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE_PLATFORM) $(SLICE_SETTINGS) $(SLICE_FLOW_SDCS) flow/fill.tcl flow/slow_drivers.tcl flow/pqd_slice/finish.tcl,$(TOOL_VERSIONS))
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/finish.stamp
 	$(call timed,$(call slice_openroad,6_final,finish),$(SLICE_DIR),6_final)

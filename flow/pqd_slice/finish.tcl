@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source $::env(SETTINGS)
+source [file join [file dirname [info script]] .. slow_drivers.tcl]
 
 read_db $::env(IN_DIR)/5_3_eco.odb
+prepare_design
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+read_spef $::env(IN_DIR)/5_3_eco.after.spef
+swap_slow_drivers 320 10 $slvt_hold_floor
 
 # fill
 source [file join [file dirname [info script]] .. fill.tcl]
