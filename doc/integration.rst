@@ -50,7 +50,8 @@ the chip must route no signal over the block on them.
 Clock
 -----
 
-``clk`` (1.125 GHz) enters at the south-west corner. The chip's clock tree
+``clk`` enters at the south-west corner at 1.125 GHz, or at 1.2 GHz in
+the faster speed grade (specification, section Speed grades). The chip's clock tree
 ends at that pin. From the pin on, the clock tree belongs to the block and
 is built by the flow's own scripts at both levels from LVT buffers and
 clock gates.
@@ -217,9 +218,15 @@ which is a 2 fF receiver pin and 20 um of wire at 0.18 fF/um. In mode
 in mode ``shift`` both are held high. ``s_axis_tready`` leaves a register
 and does not depend on ``s_axis_tvalid``.
 
+The budgets are the same at both speed grades, since the fabric and the
+tensor array keep their own delays. At 1.2 GHz the block's side of each
+port path is 55.6 ps shorter, so ``s_axis_tready`` must leave the block
+within 388 ps of the mean arrival, before uncertainty, and the tile outputs
+within 523 ps.
+
 The slice's own constraints give every slice port other than ``clk`` 60%
-of the period outside in both modes, 533 ps in mode ``func``, with the
-same driving cell and a load of 3 fF. These budgets concern only the top,
+of the period outside in both modes, 533 ps in mode ``func`` at 1.125 GHz
+and 500 ps at 1.2 GHz, with the same driving cell and a load of 3 fF. These budgets concern only the top,
 which owns the other side of every slice port.
 
 Resets and power-up
@@ -575,7 +582,8 @@ Hand-off
    * - Liberty
      - top, slice
      - SS, TT and FF, each written in a session with that corner alone,
-       from constraints without driving cells
+       from constraints without driving cells. Their arcs do not depend on
+       the period, so the same views serve both speed grades.
    * - SPEF
      - top, slice
      - the parasitics that each Liberty view was written from
@@ -584,9 +592,11 @@ Hand-off
      - final Verilog netlists after scan insertion
    * - SDC
      - top, slice
-     - constraints for the modes ``func`` and ``shift``. They take the
-       mean clock arrival from ``/opt/signoff/sdc.tcl``, so they read only
-       where that file is installed.
+     - constraints for the modes ``func`` and ``shift``, with a file of
+       mode ``func`` for each speed grade (``*.func.sdc`` at 1.125 GHz,
+       ``*.func-1200.sdc`` at 1.2 GHz, which reads the first). They take
+       the mean clock arrival from ``/opt/signoff/sdc.tcl``, so they read
+       only where that file is installed.
    * - slice pin order
      - slice
      - ``pqd_slice.pins.csv``, see below
@@ -595,7 +605,10 @@ Hand-off
      - ``manifest.rst``, see below
    * - power-virus activity, IR maps
      - top, slice
-     - the workload's activity and the static drop maps of both rails
+     - the workload's activity and the static drop maps of both rails,
+       for each speed grade, since the workload runs at the grade's
+       period (``pqd_top_*`` and ``pqd_top-1200_*``, and the same for the
+       slice)
 
 ``make handoff`` writes the views of both levels into ``build/handoff``,
 one folder a level. The timing views and their parasitics are written from

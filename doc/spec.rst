@@ -866,6 +866,91 @@ cell on ``clk``, one corner a session. Every top port is registered in the
 top and every slice port in the slice, so a partition path runs from flop
 to wire to flop, and the slice keeps 40% of the period for its side of it.
 
+Speed grades
+------------
+
+The block has two speed grades on one layout. The 1.125 GHz grade of the
+requirements is the fabric clock of 9.0 Gb/s HBM3E. The 1.2 GHz grade is
+that of 9.6 Gb/s, whose fabric clock is one eighth of the pin rate. Both
+levels are synthesized, placed, routed and repaired at 833.333 ps, and
+signoff judges the same final databases at both grades, each with its own
+SDC of mode ``func``. Mode ``shift``, ``tck``, the uncertainties, the
+derates and every limit of the clock plan stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 40 28
+
+   * - Grade
+     - ``clk`` period
+     - SDC of mode ``func``
+     - signoff run
+   * - 1.125 GHz
+     - 888.889 ps
+     - ``constraints/pqd_top.func.sdc``, ``constraints/pqd_slice.func.sdc``
+     - ``pqd_top``, ``pqd_slice``
+   * - 1.2 GHz
+     - 833.333 ps
+     - ``constraints/pqd_top.func-1200.sdc``,
+       ``constraints/pqd_slice.func-1200.sdc``
+     - ``pqd_top-1200``, ``pqd_slice-1200`` (``-D grade=-1200``)
+
+The 1.2 GHz files set the period and read the 1.125 GHz files for every
+other constraint. The top's port budgets are the same number of
+picoseconds at both grades, since the fabric and the tensor array keep
+their own delays, so the block's share of each port path shrinks by
+55.6 ps. The slice's budgets are 60% of the period at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Outside
+     - Inside, and outside as share of the period, at 1.125 GHz
+     - Inside, and outside as share of the period, at 1.2 GHz
+   * - stream inputs
+     - 400 ps
+     - 488.9 ps, 45.0%
+     - 433.3 ps, 48.0%
+   * - ``s_axis_tready``
+     - 445 ps
+     - 443.9 ps, 50.1%
+     - 388.3 ps, 53.4%
+   * - ``tile_data``, ``tile_valid``
+     - 310 ps
+     - 578.9 ps, 34.9%
+     - 523.3 ps, 37.2%
+   * - ``tile_credit``
+     - 355 ps
+     - 533.9 ps, 39.9%
+     - 478.3 ps, 42.6%
+   * - slice ports other than ``clk``
+     - 60%
+     - 355.6 ps outside 533.3 ps
+     - 333.3 ps outside 500.0 ps
+
+The inside figures are before the 25 ps of setup uncertainty.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Logic maps to LVT and RVT, and the resizer never chooses SLVT. A swap pass
+runs after each setup repair of the tree stage, the global route and the
+ECO stage at both levels. It takes every path under the setup margin of
+that repair (5 ps, and 2 ps in the ECO stage), and swaps the path's cells
+to their SLVT twins, which have the same footprint and pins, the cells
+with the longest delay first, until a fifth of the swapped cells' delay
+covers the path's miss. Any unit's data cells may take SLVT. Registers,
+clock gates, delay cells, ties and the clock trees keep their flavour, and
+so does a cell with a pin whose hold slack lies under 20 ps, so that the
+swap does not shorten hold-critical paths. Each level holds at most a
+tenth of its cells in SLVT, 2,400 in the slice and 2,000 in the top, which
+keeps the share across the hierarchy under a tenth against the 32% limit.
+The slice's ECO stage swaps only if the slice held SLVT cells at its global
+route, since the top is placed on the abstract written then, and its
+implant obstructions follow the flavours the slice holds.
+
 Floorplan
 ---------
 
