@@ -315,6 +315,25 @@ signoff: signoff-slice signoff-top handoff
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: no step failed; each run's verdict is the last line of its log"
 
+# 1.2 GHz design files
+# Written from the 1.125 GHz ones by scripts/grade_design.py and committed.
+# check-grade-designs writes them afresh into the build folder and fails if
+# the committed files differ.
+GRADE_PERIOD_NS := 0.83334
+grade_design = python3 scripts/grade_design.py $(1) $(2) $(GRADE_PERIOD_NS) $(3)
+
+.PHONY: grade-designs check-grade-designs
+grade-designs:
+	$(call grade_design,design.json,design-1200.json,constraints/pqd_top.func-1200.sdc)
+	$(call grade_design,designs/pqd_slice.json,designs/pqd_slice-1200.json,constraints/pqd_slice.func-1200.sdc)
+
+check-grade-designs:
+	mkdir -p build/grade_designs
+	$(call grade_design,design.json,build/grade_designs/design-1200.json,constraints/pqd_top.func-1200.sdc)
+	$(call grade_design,designs/pqd_slice.json,build/grade_designs/pqd_slice-1200.json,constraints/pqd_slice.func-1200.sdc)
+	cmp design-1200.json build/grade_designs/design-1200.json
+	cmp designs/pqd_slice-1200.json build/grade_designs/pqd_slice-1200.json
+
 # continuous integration
 # The slice flow through global placement, which stops on a constraint that
 # names nothing, an unconstrained endpoint, an illegal macro or a supply pin

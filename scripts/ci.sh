@@ -28,6 +28,9 @@ step() {
 step model python3 model/test_model.py
 step slice-function signoff run signoff/pqd_slice.toml --only lock,design,bench,coverage,mutants -j 8
 step top-function signoff run signoff/pqd_top.toml --only lock,design,bench,coverage,mutants -j 8
+step grade-designs make check-grade-designs
+step slice-bench-1200 signoff run signoff/pqd_slice.toml -D grade=-1200 --only design,bench -j 8 --out build/ci/slice-bench-1200
+step top-bench-1200 signoff run signoff/pqd_top.toml -D grade=-1200 --only design,bench -j 8 --out build/ci/top-bench-1200
 step slice-place make ci-slice THREADS="$threads"
 step slice-floorplan-check make check-floorplan THREADS="$threads"
 step xcheck make xcheck
