@@ -100,34 +100,35 @@ mean arrival, from which every port budget counts.
      - Measured at FF
    * - Top part, ``clk`` pin to the slice clock pins, mean
      - 270 ps
-     - 290.1 ps
-     - 199.0 ps
+     - 296.5 ps
+     - 203.0 ps
    * - Slice part, slice clock pin to its latest register, largest copy
      - 
-     - 267.5 ps
-     - 184.6 ps
+     - 264.4 ps
+     - 177.7 ps
    * - Slice part, mean of the slice's registers and bank clock pins
      - 230 ps
-     - 233.4 ps
-     - 150.6 ps
+     - 235.1 ps
+     - 151.5 ps
    * - Top's own registers (spine and north strip), mean arrival
      - equal to the slices' registers
-     - 514.9 ps
-     - 329.5 ps
+     - 516.6 ps
+     - 331.3 ps
    * - Insertion across the hierarchy, latest sink
      - at most 595 ps
-     - 562.8 ps
-     - 387.7 ps
+     - 572.8 ps
+     - 389.9 ps
    * - Skew across all registers and bank clock pins
      - at most 100 ps
      - 80.8 ps
-     - 73.2 ps
+     - 76.3 ps
 
 The top part, the insertion and the skew come from the flat timing of the
 hierarchy (``make figures``) on the netlists and parasitics of both levels'
 sign-off runs, with the mean of early and late arrival at each pin, in the
-release 1.1 build (run record Release 1.1 build). The slice's mean comes
-from its own sign-off run. The top part runs 20 ps over its plan, since
+release 1.2 build (run record Release 1.2 build). No clock arrival depends
+on the period, so they hold at both speed grades. The slice's mean comes
+from its own sign-off run. The top part runs 27 ps over its plan, since
 every slice pin has a buffer under it and the balance may add stages
 behind it. The slice part and the margin absorb it.
 
@@ -153,9 +154,9 @@ at the block's mean arrival.
 With those minimums the stream and credit inputs carry most of the top's
 hold buffers. The top repairs hold once, after its ECO stage has balanced
 the tree on extracted wires, with a margin of 12 ps. Before that repair
-the worst stream input reads -26.1 ps of hold slack at FF and the worst
-credit input -24.8 ps (``make input-hold`` on the release 1.1 build, run
-record Release 1.1 build). A chip that guarantees 40 ps of minimum
+the worst stream input reads -20.2 ps of hold slack at FF and the worst
+credit input -19.4 ps (``make input-hold`` on the release 1.2 build, run
+record Release 1.2 build). A chip that guarantees 40 ps of minimum
 delay outside these ports, counted from the same mean arrival, would leave
 every one of them above that margin without a hold buffer.
 
@@ -616,6 +617,13 @@ the final databases one corner a session. The activity of the power-virus
 run and the IR maps come from each level's sign-off run, under
 ``build/signoff``, and the maps of the first grid are kept with the run
 records (*Runs*).
+
+The hand-off of release 1.2 comes from its release build, whose manifest
+names commit ``d37ae0d`` (run record Release 1.2 build). Against release
+1.1, both abstracts and the slice's pin order are unchanged byte for byte,
+so a chip floorplan built on release 1.1 stands. Netlists, timing views,
+parasitics and GDS of both levels are new, and the same views serve both
+speed grades.
 
 The hand-off of release 1.1 comes from its release build, whose manifest
 names commit ``cdb87fc`` as clean (run record Release 1.1 build). Against

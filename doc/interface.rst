@@ -19,7 +19,7 @@ Top-level ports
 =================  ====  =====  ==========================================================
 Port               Dir   Width  Function
 =================  ====  =====  ==========================================================
-``clk``            in    1      core clock, 1.125 GHz (period 888.889 ps)
+``clk``            in    1      core clock, 1.125 GHz (888.889 ps), or 1.2 GHz (833.333 ps)
 ``rst_n``          in    1      core reset, active low, asynchronous to ``clk``
 ``s_axis_tdata``   in    512    fabric stream data, eight 64-bit lanes
 ``s_axis_tkeep``   in    64     byte qualifiers, bit ``8k+b`` for byte ``b`` of lane ``k``

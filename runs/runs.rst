@@ -33,6 +33,8 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    GDS, sign-off     +31.8    0        +6.1      0         0      3,473      722      ``release_1_1_build.rst``
 ``pqd_slice``  GDS, sign-off     +8.5     0        +9.6      0         0      3,080      310      ``release_1_2_candidate.rst``
 ``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      ``release_1_2_candidate.rst``
+``pqd_slice``  GDS, sign-off     +8.5     0        +9.6      0         0      3,080      310      ``release_1_2_build.rst``
+``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      ``release_1_2_build.rst``
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -100,7 +102,13 @@ the fourth run had written, and every database from the top's placement
 on equals the fourth run's byte for byte.
 
 The record Release 1.2 candidate build holds the builds of the flow that
-closes at the 1.2 GHz grade, the two last rows. Their setup slack is at
+closes at the 1.2 GHz grade, the two rows before the release 1.2 build's. Their setup slack is at
 833.3 ps. The first try, of commit ``5b5075e``, stopped after its slice
 failed slew. The second, of commit ``089b77c``, reused the first's build
 folder and read SIGNOFF PASS at both levels and both grades.
+
+The record Release 1.2 build holds one ``make signoff`` of commit
+``d37ae0d`` from an empty build folder, the two last rows, with setup at
+833.3 ps. All four runs read SIGNOFF PASS, their record checks compared
+the figures of the candidate's second try, and every database of the slice
+and of the top from its placement on equals that try's byte for byte.

@@ -6,65 +6,69 @@ inference accelerator. It takes 64-bit group records from the HBM fabric on a
 weights for the tensor array: four codebook reads, E4M3 scaling with
 round-to-nearest-even and saturation, an outlier patch and a programmable
 32-by-32 byte permutation. Eight hardened slices (`pqd_slice`) sit in a row
-above a shared top (`pqd_top`) in ASAP7 at 1.125 GHz, and deliver 256 weights
-a cycle. March C- memory BIST on all 32 banks runs through an IEEE 1149.1 TAP.
+above a shared top (`pqd_top`) in ASAP7, and deliver 256 weights a cycle at
+1.125 GHz, the clock of the requirements, and at 1.2 GHz in a faster speed
+grade on the same layout. March C- memory BIST on all 32 banks runs through
+an IEEE 1149.1 TAP.
 
 ![the block, units in colour](runs/pqd_top_units.png)
 
-Release 1.1 is commit `cdb87fc`. A clean `make signoff` of that commit,
-from an empty build folder, reads SIGNOFF PASS for `pqd_slice` and for
-`pqd_top` in full runs, both modes at SS, TT and FF, and the project's own
-figures across the hierarchy meet every target of the requirements (run
-record Release 1.1 build). Signoff's release bars, applied to that build
-with `signoff run --release`, read SIGNOFF PASS at both levels too. The
-RTL is frozen at commit `57ba397`. `signoff/pending` is empty.
+Release 1.2 is commit `d37ae0d`. A clean `make signoff` of that commit, from
+an empty build folder, reads SIGNOFF PASS for `pqd_slice` and `pqd_top` at
+the 1.125 GHz grade and for `pqd_slice-1200` and `pqd_top-1200` at the
+1.2 GHz grade, in full runs of both modes at SS, TT and FF, and the
+project's own figures across the hierarchy meet every target of the
+requirements at both grades (run record Release 1.2 build). The RTL is
+frozen at commit `57ba397`. `signoff/pending` is empty.
 
-Release 1.0 is commit `d781328`. Its clean `make signoff` also reads
-SIGNOFF PASS at both levels, and its figures meet every target but the
-top's hold buffer count (run record Release build).
+Release 1.1 is commit `cdb87fc` and release 1.0 is commit `d781328`. Each
+one's clean `make signoff` also reads SIGNOFF PASS at both levels, at the
+1.125 GHz grade alone.
 
 ## Targets and results
 
-The release 1.1 column comes from its release build (run record Release
-1.1 build), `make -j2 THREADS=8 signoff` on a clean checkout of commit
-`cdb87fc` with an empty build folder, and `make hold-buffers` on that
-build. The release 1.0 column comes from its release build (run record
-Release build), the same target on a clean checkout of commit `d781328`.
-The drops of the first grids, before the hot-spot work, come from the
-earlier runs named in the source column. The function checks come from
-`make ci` on a clean checkout of commit `65b49f3` ("9 passed, 0 failed"),
-whose flow, RTL, testbench and checks equal release 1.1's, and which
-differs from the main line only in its documents.
+Both release 1.2 columns come from its release build (run record Release
+1.2 build), `make -j2 THREADS=8 signoff` on a clean checkout of commit
+`d37ae0d` with an empty build folder, then `make hold-buffers input-hold`
+on that build. The layout is one, so figures that do not depend on the
+period stand once. The release 1.1 column comes from its release build
+(run record Release 1.1 build). The release 1.0 figures are in its run
+record Release build. The function checks come from `make ci` on a clean
+checkout of commit `d37ae0d` ("12 passed, 0 failed").
 
-| target | limit | release 1.0 | release 1.1 | source |
-|---|---|---|---|---|
-| weights a cycle, power-virus workload | at least 255 | 256 | 256 | `signoff`, bench, both levels |
-| record-to-tile latency | at most 11 cycles | 9 | 9 | same runs |
-| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | same | both sign-off runs |
-| slice timing, signoff | not negative | setup +39.8 ps (func SS), hold +3.2 ps (FF) | same | slice sign-off run |
-| top timing, signoff | not negative | setup +18.1 ps (func SS), +674.4 ps (shift SS); hold +7.7 ps (FF, both modes) | setup +31.8 ps (func SS), +675.7 ps (shift SS); hold +6.1 ps (FF, both modes) | top sign-off run |
-| flat timing across the hierarchy | not negative | func: setup +18.1 ps at SS, hold +1.2 ps at FF; shift: setup +674.4 ps, hold +1.2 ps | func: setup +31.8 ps at SS, hold +3.2 ps at FF; shift: setup +675.7 ps, hold +3.2 ps | `make figures` |
-| insertion across the hierarchy at SS | at most 595 ps | 557.9 ps | 562.8 ps | `make figures` |
-| skew across the hierarchy at SS | at most 100 ps | 78.9 ps (82.1 ps at FF) | 80.8 ps (73.2 ps at FF) | `make figures` |
-| port registers from their level's mean at SS | 40 ps (signoff 44 ps) | top 26.7 ps, slice 31.1 ps | top 15.3 ps, slice 31.1 ps | `make figures` |
-| clock slew at TT | at most 60 ps | slice 57.9 ps, top 52.4 ps | slice 57.9 ps, top 48.7 ps | both sign-off runs |
-| slew at SS | at most 320 ps | slice 316.9 ps, top 225.7 ps, 0 pins over | slice 316.9 ps, top 240.4 ps, 0 pins over | both sign-off runs |
-| routing, DRC, LVS | pass | pass at both levels, 0 router violations | same | both sign-off runs |
-| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63%; first grid 0.69% and 0.67% | VDD 0.70%, VSS 0.63% | slice sign-off run, run record Slice to GDS |
-| static IR drop, top | 1.6% a rail | VDD 1.21% (8.50 mV), VSS 1.04% (7.28 mV); first grid 1.94% and 1.41% | VDD 1.19% (8.34 mV), VSS 1.03% (7.23 mV) | top sign-off run, run record Top to GDS |
-| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.21%) x 1.25 = 2.39% | VDD (0.70% + 1.19%) x 1.25 = 2.36% | both sign-off runs |
-| power, workload at TT | | 222.1 mW, of which 197.4 mW in the eight slices | 220.0 mW, of which 197.4 mW in the eight slices | top sign-off run |
-| top cell area | | 3,647.7 um2 | 3,473.2 um2 | top sign-off run |
-| slice utilization | 53% | 50.97% | 50.97% | `make figures` |
-| channels between slices | at most 12 um | 9.94 um | 9.94 um | `make figures` |
-| SLVT share | at most 32% | 0% at both levels | 0% at both levels | `make figures` |
-| hold buffers | a few percent of the cells | slice 267 of 23,732 (1.1%); top 3,829 of 23,259 (16.5%) | slice 267 of 23,732 (1.1%); top 722 of 20,278 (3.6%) | final databases, `make hold-buffers` |
-| scan shift and capture through all 40 chains | pass | SCAN PASS, every flop judged | SCAN PASS | `make scan` |
-| four-state reset check | pass | XCHECK PASS on the RTL and on the final netlists | XCHECK PASS on the final netlists | `make ci`, `make xcheck-netlist` |
-| March C- on all 32 banks | pass | pass, the bench on the final netlists | same | both sign-off runs, gatesim |
+| target | limit | release 1.1 | release 1.2 at 1.125 GHz | release 1.2 at 1.2 GHz | source |
+|---|---|---|---|---|---|
+| weights a cycle, power-virus workload | at least 255 | 256 | 256 | 256 | `signoff`, bench, both levels |
+| record-to-tile latency | at most 11 cycles | 9 | 9 | 9 | same runs |
+| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | same | same | all sign-off runs |
+| slice timing, signoff | not negative | setup +39.8 ps (func SS), hold +3.2 ps (FF) | setup +33.4 ps, hold +9.6 ps | setup +8.5 ps, hold +9.6 ps | slice sign-off runs |
+| top timing, signoff | not negative | setup +31.8 ps (func SS), +675.7 ps (shift SS); hold +6.1 ps (FF, both modes) | setup +72.4 ps (func SS), +676.6 ps (shift SS); hold +4.0 ps (FF, both modes) | setup +16.9 ps (func SS); shift and hold as at 1.125 GHz | top sign-off runs |
+| flat timing across the hierarchy | not negative | func: setup +31.8 ps at SS, hold +3.2 ps at FF; shift: setup +675.7 ps, hold +3.2 ps | func: setup +64.0 ps at SS, hold +4.0 ps at FF (+11.8 ps at SS); shift: setup +676.6 ps, hold +4.0 ps | func: setup +8.5 ps at SS, hold +4.0 ps at FF | `make figures` |
+| insertion across the hierarchy at SS | at most 595 ps | 562.8 ps | 572.8 ps | same layout | `make figures` |
+| skew across the hierarchy at SS | at most 100 ps | 80.8 ps (73.2 ps at FF) | 80.8 ps (76.3 ps at FF) | same layout | `make figures` |
+| port registers from their level's mean at SS | 40 ps (signoff 5% of the period) | top 15.3 ps, slice 31.1 ps | top 24.6 ps, slice 18.4 ps | same layout | `make figures` |
+| clock slew at TT | at most 60 ps | slice 57.9 ps, top 48.7 ps | slice 57.8 ps, top 52.2 ps | same layout | all sign-off runs |
+| slew at SS | at most 320 ps | slice 316.9 ps, top 240.4 ps, 0 pins over | slice 307.9 ps, top 247.0 ps, 0 pins over | same layout | all sign-off runs |
+| routing, DRC, LVS | pass | pass at both levels, 0 router violations | same | same | all sign-off runs |
+| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63% | VDD 0.64%, VSS 0.57% | VDD 0.68%, VSS 0.61% | slice sign-off runs |
+| static IR drop, top | 1.6% a rail | VDD 1.19% (8.34 mV), VSS 1.03% (7.23 mV) | VDD 1.19% (8.34 mV), VSS 1.03% (7.22 mV) | VDD 1.26% (8.82 mV), VSS 1.09% (7.64 mV) | top sign-off runs |
+| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.19%) x 1.25 = 2.36% | VDD (0.64% + 1.19%) x 1.25 = 2.30% | VDD (0.68% + 1.26%) x 1.25 = 2.43%; 2.45% with the banks at 0.96 mW | all sign-off runs, run record Release 1.2 build |
+| power, workload at TT | | 220.0 mW, of which 197.4 mW in the eight slices | 219.5 mW, of which 196.9 mW in the slices | 231.4 mW, of which 207.4 mW in the slices | top sign-off runs |
+| leakage at TT, top and eight slices | | 0.228 mW | 0.220 mW | 0.220 mW | all sign-off runs |
+| top cell area | | 3,473.2 um2 | 3,476.9 um2 | same layout | top sign-off runs |
+| slice utilization | 53% | 50.97% | 51.13% | same layout | `make figures` |
+| channels between slices | at most 12 um | 9.94 um | 9.94 um | same layout | `make figures` |
+| SLVT share | at most 32% a level and across the hierarchy | 0% at both levels | 0% at both levels and across the hierarchy | same layout | `make figures` |
+| hold buffers | top 5%, slice 2% | slice 267 of 23,732 (1.1%); top 722 of 20,278 (3.6%) | slice 310 of 23,843 (1.3%); top 733 of 20,313 (3.6%) | same layout | final databases, `make hold-buffers` |
+| scan shift and capture through all 40 chains | pass | SCAN PASS | SCAN PASS | same layout | `make scan` |
+| four-state reset check | pass | XCHECK PASS on the final netlists | XCHECK PASS on the final netlists | same layout | `make xcheck-netlist` |
+| March C- on all 32 banks | pass | pass, the bench on the final netlists | same | same | all sign-off runs, gatesim |
 
 The figures through a bank (paths through it, its power and so the IR
-drop) rest on the bank's typical-only view and are estimates.
+drop) rest on the bank's typical-only view and are estimates. The bank's
+0.9 mW is the requirements' estimate at 1.125 GHz and stays in both grades'
+runs. Scaled to 1.2 GHz, 0.96 mW a bank, the drop across the hierarchy
+would read about 2.45%.
 
 ## Closed and open
 
@@ -72,36 +76,58 @@ Closed: the interface manual, the specification and the review table; the
 reference model; the RTL of both levels at full size, frozen; the
 self-checking testbench with coverage and mutants at both levels; both
 levels' floorplans, power grids with their hot-spot work, clock trees,
-routing and repair after routing; both full sign-off runs; the flat
-figures across the hierarchy; the hand-off views (`make handoff
-handoff-signoff`); the release builds of release 1.0 and release 1.1;
-the top's hold repair on the balanced tree, with scan chains by stretch,
-at 3.6% of the top's cells; the repeats that release 1.1 left in the flow
-and report scripts, removed after it. The top's tree stage and the hold
-reports read byte for byte as in release 1.1's build, and the ECO stages,
-which were not run again, are given the same commands. The hold drift
-report's classes T1 inputs, scan inputs and slice inputs are now before
-T1, scan shift and slice boundary, the names of the other hold reports.
+routing and repair after routing; the full sign-off runs of both levels at
+both speed grades; the flat figures across the hierarchy at both grades;
+the hand-off views (`make handoff handoff-signoff`); the release builds of
+releases 1.0, 1.1 and 1.2; the top's hold repair on the balanced tree at
+3.6% of the top's cells; the 1.2 GHz grade on the layout of the 1.125 GHz
+grade, with the SLVT pass ready and unused; the repeats that release 1.1
+left in the flow and report scripts. The hold drift report's classes T1
+inputs, scan inputs and slice inputs are now before T1, scan shift and
+slice boundary, the names of the other hold reports.
 
 Open:
 
-- The stream and credit inputs carry 480 of the top's 722 hold buffers,
+- The stream and credit inputs carry 508 of the top's 733 hold buffers,
   since their minimum input delay is 0 at the mean clock arrival, as the
-  specification's port budgets give it. A minimum of 40 ps outside those
-  ports, if the chip guarantees it, would spare them (integration notes).
-- Flat hold at FF is 3.2 ps, inside a slice on a layout table path that
-  the slice's own run reads the same. Paths from the slices into the top's
-  registers hold by 3.9 ps at SS.
+  specification's port budgets give it. Before repair the worst stream
+  input reads -20.2 ps of hold at FF and the worst credit input -19.4 ps
+  (`make input-hold`). A minimum of 40 ps outside those ports, if the chip
+  guarantees it, would spare them (integration notes).
+- Flat hold at FF is 4.0 ps, at the top's inputs. Setup at 1.2 GHz is thin
+  in the slice (+8.5 ps, the S3 scale register into the lanes' product,
+  38 endpoints under 25 ps) and the top (+16.9 ps, T1 into lane queue 0's
+  clock gate enables). The SLVT pass would take them if a later change
+  pushed them under the margin.
+- The slice's slew at SS reads 307.9 ps of 320 ps on one select net of the
+  permutation network, after its RVT driver is swapped to LVT behind the
+  ECO stage's reroute.
 - The tap balance gave every strip tap of release 1.1 at least one stage,
   where one stage fewer on each would leave the same spread by the
   chooser's own figures. The chooser tries common arrivals only from the
-  latest tap upwards, and trying lower ones would change release 1.1's
-  balance.
+  latest tap upwards, and trying lower ones would change the balance.
 - Signoff's DRC judges a random draw of windows at each level. The kit
   has no antenna rules, so that check has nothing to judge, and no LVS
-  deck, so signoff's LVS traces metal and vias to the cells' pins. Both
+  deck, so signoff's LVS traces metal and vias to the cells' pins. The
   release builds ran at eight threads, and a build at another thread count
   may route differently.
+
+## Release 1.2
+
+Release 1.2 is commit `d37ae0d`. It adds the 1.2 GHz speed grade, the
+fabric clock of 9.6 Gb/s HBM3E, on one layout that signs off at both
+grades. The RTL, the testbench, the ports, the port budgets in ps and
+every limit of the requirements are those of release 1.1. Both levels are
+synthesized and closed at 833.3 ps, and signoff judges the final databases
+with each grade's SDC of mode `func` (specification, section Speed
+grades). A scripted SLVT pass stands after every setup repair, capped at a
+tenth of each level's cells, and no stage needed it. The slice's finish
+stage swaps an RVT driver to LVT where the ECO stage's reroute brings a
+net within 10% of the slew limit. The hand-off carries both grades' SDC,
+power-virus activity and IR maps, and its Liberty views serve both
+grades. The table's two release 1.2 columns come from one `make signoff`
+of the commit from an empty build folder. What stays open is the list
+above.
 
 ## Release 1.1
 
@@ -113,13 +139,13 @@ has balanced the tree on extracted wires, with the kit's delay cells
 freed for that repair alone. Its port registers sit closer to the mean
 arrival, and its scan chains are stitched by stretches of the row. The
 top's hold buffers, cell area and power fall, and its setup and the flat
-hold at FF grow, as the table's two columns show. Flat hold at SS falls
-from +12.6 ps to +3.9 ps, still positive. The run record Release
-1.1 build gives every stage's run time against release 1.0. One `make
+hold at FF grow, as its run record Release 1.1 build shows against
+release 1.0, with every stage's run time. Flat hold at SS falls from
++12.6 ps to +3.9 ps, still positive. One `make
 signoff` of the commit from an empty build folder gives every figure of
 the table's release 1.1 column, and `make handoff handoff-signoff` builds
 its hand-off package into `build/handoff`, whose manifest names the
-commit. What stays open is the list above.
+commit. It signs off at the 1.125 GHz grade alone.
 
 ## Release 1.0
 
@@ -128,11 +154,11 @@ testbench and reference model, the flow that takes both levels from the
 RTL to GDS and their hand-off views, the constraints of both modes, the
 signoff configurations, the project's own checks (flat timing, scan,
 four-state reset) and the documents. One `make signoff` of that commit
-from an empty build folder gives every figure of the table's release 1.0
-column but the first grids' drops (run record Release build). `make handoff
+from an empty build folder gives every figure of its run record Release
+build. `make handoff
 handoff-signoff` builds the hand-off package into `build/handoff`, with a
-manifest that names the commit of each file. Beyond the list above, it
-left the top's hold buffer count open, which release 1.1 closes.
+manifest that names the commit of each file. It left the top's hold
+buffer count open, at 16.5% of the top's cells, which release 1.1 closes.
 
 ## Use
 
@@ -141,9 +167,16 @@ The test command, as CI runs it:
     make ci
 
 `make ci` runs the model's self-check, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the slice flow through
-global placement with its floorplan and scan check, the four-state reset
-check, the top's synthesis, and `signoff run --early` at both levels.
+lock,design,bench,coverage,mutants` at both levels, the check of the
+1.2 GHz design files and the bench of both levels at the 1.2 GHz period,
+the slice flow through global placement with its floorplan and scan check,
+the four-state reset check, the top's synthesis, and `signoff run --early`
+at both levels.
+
+Each level's signoff configuration has two variants. Without `-D` it
+judges the 1.125 GHz grade of the requirements, as `pqd_slice` and
+`pqd_top`, and with `-D grade=-1200` the 1.2 GHz grade, as `pqd_slice-1200`
+and `pqd_top-1200`, each into `build/signoff/NAME`.
 
 | target | what it builds or runs |
 |---|---|
@@ -151,18 +184,19 @@ check, the top's synthesis, and `signoff run --early` at both levels.
 | `make slice-views`, `make top-views` | abstract LEF and Liberty at SS, TT and FF, one corner a session |
 | `make slice-eco`, `make top-eco` | repair after routing on extracted wires, and the block routed again |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the slice's pin order and a manifest, in `build/handoff` |
-| `make handoff-signoff` | adds the power-virus activity and the IR maps of both rails at both levels from the sign-off runs |
-| `make signoff` | everything above, `signoff run` on both levels, then `make figures scan xcheck-netlist handoff-signoff` |
+| `make handoff-signoff` | adds the power-virus activity and the IR maps of both rails at both levels and both grades from the sign-off runs |
+| `make signoff` | everything above, `signoff run` on both levels at both grades, the slice's beside the top's flow, then `make figures scan xcheck-netlist handoff-signoff` |
+| `make grade-designs`, `make check-grade-designs` | write the 1.2 GHz design files from the 1.125 GHz ones, or check that the committed ones are current |
 | `make unit-pictures` | the block and slice pictures with their units in colour, into `runs/` |
 | `make input-hold` | the top's input hold slack at FF on the balanced tree before repair, and every endpoint below the repair's margin by class, into `build/pqd_top/reports` |
 | `make input-hold-tree` | the same on the tree stage's database and placement estimates |
 | `make hold-buffers` | each level's hold buffers by class, from its final database |
-| `make figures` | flat timing across the hierarchy, skew and insertion, utilization, channels and SLVT share, into `build/figures` |
+| `make figures` | flat timing across the hierarchy at both grades, skew and insertion, utilization, channels and SLVT share, into `build/figures` |
 | `make scan` | shift through all 40 chains of the final netlists |
 | `make xcheck`, `make xcheck-netlist` | the four-state reset check on the RTL and on the final netlists |
 
 A whole `make signoff` takes under three hours at eight threads (2 h 15 min
-in the release 1.1 build, against 3 h 50 min for release 1.0),
+in the release 1.2 build with both grades, as in the release 1.1 build with one),
 most of it in the top's detailed route, ECO stage and signoff run. Each
 level's `logs/runtime.txt` gives the time of every stage.
 
@@ -179,9 +213,10 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | tb/ | the top-level testbench and the bank model |
 | model/ | the reference model and the generator of tests/cases |
 | tests/ | product table (generated), four-state reset check, scan shift simulation |
-| constraints/ | SDC by level and mode |
+| constraints/ | SDC by level and mode, with a file of mode func for each speed grade |
 | flow/ | Yosys and OpenROAD scripts, a stage a script |
 | signoff/ | signoff configurations and the locked limits |
-| scripts/ | CI runner, floorplan and scan check, hierarchy figures, IR map drawing |
+| design.json, designs/ | the design files of each level for signoff; the `-1200` files are generated by `scripts/grade_design.py` (`make grade-designs`) |
+| scripts/ | CI runner, floorplan and scan check, hierarchy figures, path classes by unit, IR map drawing |
 | doc/ | specification, interface manual, integration notes, review |
 | runs/ | run table and run records |
