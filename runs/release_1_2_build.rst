@@ -110,7 +110,7 @@ power holds the eight slices' runs.
      - 1.26 / 1.09%
    * - IR across the hierarchy at 1.25x, VDD
      - 2.36%
-     - 2.30%
+     - 2.29%
      - 2.43%
    * - hold buffers, slice
      - 267 (1.1%)

@@ -137,10 +137,10 @@ The top's global route had no overflow, with 22% of M2 in use.
    M3              591769         92875           15.69%             0 /  0 /  0
    Total          2760618        335768           12.16%             0 /  0 /  0
 
-.. figure:: release_1_2_candidate.png
+.. figure:: pqd_top_units.png
 
-   The top of the second try with its units in colour (``make
-   unit-pictures``).
+   The top with its units in colour (``make unit-pictures``). The second
+   try's layout is the release build's, and so is its picture.
 
 .. figure:: release_1_2_candidate_top_ir_vdd.png
 

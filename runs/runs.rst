@@ -102,8 +102,8 @@ the fourth run had written, and every database from the top's placement
 on equals the fourth run's byte for byte.
 
 The record Release 1.2 candidate build holds the builds of the flow that
-closes at the 1.2 GHz grade, the two rows before the release 1.2 build's. Their setup slack is at
-833.3 ps. The first try, of commit ``5b5075e``, stopped after its slice
+closes at the 1.2 GHz grade, the two rows before the release 1.2 build's.
+Their setup slack is at 833.3 ps. The first try, of commit ``5b5075e``, stopped after its slice
 failed slew. The second, of commit ``089b77c``, reused the first's build
 folder and read SIGNOFF PASS at both levels and both grades.
 

@@ -52,7 +52,7 @@ checkout of commit `d37ae0d` ("12 passed, 0 failed").
 | routing, DRC, LVS | pass | pass at both levels, 0 router violations | same | same | all sign-off runs |
 | static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63% | VDD 0.64%, VSS 0.57% | VDD 0.68%, VSS 0.61% | slice sign-off runs |
 | static IR drop, top | 1.6% a rail | VDD 1.19% (8.34 mV), VSS 1.03% (7.23 mV) | VDD 1.19% (8.34 mV), VSS 1.03% (7.22 mV) | VDD 1.26% (8.82 mV), VSS 1.09% (7.64 mV) | top sign-off runs |
-| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.19%) x 1.25 = 2.36% | VDD (0.64% + 1.19%) x 1.25 = 2.30% | VDD (0.68% + 1.26%) x 1.25 = 2.43%; 2.45% with the banks at 0.96 mW | all sign-off runs, run record Release 1.2 build |
+| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.19%) x 1.25 = 2.36% | VDD (0.64% + 1.19%) x 1.25 = 2.29% | VDD (0.68% + 1.26%) x 1.25 = 2.43%; 2.45% with the banks at 0.96 mW | all sign-off runs, run record Release 1.2 build |
 | power, workload at TT | | 220.0 mW, of which 197.4 mW in the eight slices | 219.5 mW, of which 196.9 mW in the slices | 231.4 mW, of which 207.4 mW in the slices | top sign-off runs |
 | leakage at TT, top and eight slices | | 0.228 mW | 0.220 mW | 0.220 mW | all sign-off runs |
 | top cell area | | 3,473.2 um2 | 3,476.9 um2 | same layout | top sign-off runs |
@@ -67,8 +67,8 @@ checkout of commit `d37ae0d` ("12 passed, 0 failed").
 The figures through a bank (paths through it, its power and so the IR
 drop) rest on the bank's typical-only view and are estimates. The bank's
 0.9 mW is the requirements' estimate at 1.125 GHz and stays in both grades'
-runs. Scaled to 1.2 GHz, 0.96 mW a bank, the drop across the hierarchy
-would read about 2.45%.
+runs, and the 0.96 mW figure of the table scales it to 1.2 GHz by hand
+(run record Release 1.2 build).
 
 ## Closed and open
 
