@@ -13,33 +13,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 file mkdir $::env(SESSION_DIR)
 
-proc stop {message} {
-  puts "FAIL  $message"
-  exit 1
-}
-
-proc need_file {path what} {
-  if {$path eq "" || ![file readable $path]} {
-    stop "$what: no file at '$path'"
-  }
-}
-
-proc text_of {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
-
-# corner libraries
-# flow/platform.tcl lists them in corner_libs, beside OpenROAD commands that
-# sta lacks, so only that procedure is taken from it
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-if {![regexp {\nproc corner_libs .*?\n\}\n} [text_of flow/platform.tcl] corner_libs_proc]} {
-  stop "flow/platform.tcl defines no corner_libs"
-}
-eval $corner_libs_proc
-suppress_msg 1212
+source [file join [file dirname [info script]] sta_session.tcl]
 
 # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
 # because of the when condition on its clock arcs, and mode shift holds SE
@@ -82,33 +56,6 @@ if {[llength [lsort -unique $slice_cells]] != 1 || [lindex $slice_cells 0] == 0}
   stop "the slice copies hold different numbers of cells: $slice_cells"
 }
 
-proc connected {pin kind prefix} {
-  set found {}
-  set pins [$pin connected_pin_iterator]
-  while {[$pins has_next]} {
-    set other [$pins next]
-    if {[$other is_leaf] && [$other is_$kind] && [string match $prefix* [get_full_name $other]]} {
-      lappend found $other
-    }
-  }
-  $pins finish
-  return $found
-}
-
-proc read_parasitics {args} {
-  sta::redirect_string_begin
-  set error [catch {read_spef {*}$args} message]
-  set output [sta::redirect_string_end]
-  puts $output
-  if {$error} {
-    stop "[lindex $args end]: $message"
-  }
-  set strays [regexp -all -inline -line {^.*(?:not found|not connected).*$} $output]
-  if {[llength $strays]} {
-    stop "[llength $strays] entries of [lindex $args end] name nothing in the netlists, first: [lindex $strays 0]"
-  }
-}
-
 # parasitics
 # read_spef takes no -name: a named set is timed only by a scene that names
 # it, so the delays saw no wire while its own annotation report read whole.
@@ -128,70 +75,20 @@ if {!$wired} {
 } else {
   need_file $top_spef "top SPEF"
   need_file $slice_spef "slice SPEF"
-  read_parasitics $top_spef
+  puts [read_parasitics $top_spef]
   foreach slice $slices {
-    read_parasitics -path $slice $slice_spef
+    puts [read_parasitics -path $slice $slice_spef]
   }
 }
 
 # constraints of the mode
-# The top's SDC counts its port delays from the mean clock arrival of the
-# top's own registers, which sign-off measures with the slices as macros. The
-# slices' clock entries are cut while it is read, so at_mean_arrival averages
-# the top's registers alone and takes its reference register among them.
 if {!$ideal_clocks} {
   set ::clock_tree_built 1
 }
 need_file $::env(TOP_SDC) "top constraints"
 need_file $::env(SLICE_SDC) "slice constraints"
-set slice_entries {}
-foreach slice $slices {
-  set entries [connected [get_pins $slice/clk] load $slice/]
-  if {![llength $entries]} {
-    stop "$slice/clk reaches no cell inside the slice"
-  }
-  lappend slice_entries {*}$entries
-}
-set_disable_timing $slice_entries
-sta::redirect_string_begin
-set sdc_error [catch {read_sdc $::env(TOP_SDC)} sdc_message]
-set sdc_output [sta::redirect_string_end]
-unset_disable_timing $slice_entries
-puts $sdc_output
-if {$sdc_error} {
-  stop "$::env(TOP_SDC): $sdc_message"
-}
-set unmatched [regexp -all -inline -line {^.*(?:not found|matched no|no objects|matches nothing).*$} $sdc_output]
-if {[llength $unmatched]} {
-  stop "$::env(TOP_SDC) names objects that the flat netlist lacks: [lindex $unmatched 0]"
-}
-
-# The bank derates stand in the slice's constraints, where the banks are, so
-# they are taken from there. A grade's constraints source the base file, so
-# the files that they source are read too.
-proc sdc_lines {path} {
-  set lines {}
-  foreach line [split [text_of $path] \n] {
-    if {[regexp {^source (\S+)$} $line -> sourced]} {
-      need_file $sourced "constraints sourced by $path"
-      lappend lines {*}[sdc_lines $sourced]
-    } else {
-      lappend lines $line
-    }
-  }
-  return $lines
-}
-
-set bank_derates 0
-foreach line [sdc_lines $::env(SLICE_SDC)] {
-  if {[regexp {^set_timing_derate .*fakeram_256x64} $line]} {
-    eval $line
-    incr bank_derates
-  }
-}
-if {!$bank_derates} {
-  stop "$::env(SLICE_SDC) sets no bank derate"
-}
+puts [read_constraints $::env(TOP_SDC) [slice_clock_entries $slices]]
+apply_bank_derates $::env(SLICE_SDC)
 if {$ideal_clocks} {
   set basis "ideal clocks"
 } else {

@@ -5,23 +5,12 @@ for {set index 0} {$index < 8} {incr index} {
   lappend slices u_slice_$index
 }
 
-proc stop {message} {
-  puts "FAIL  $message"
-  exit 1
-}
+source [file join [file dirname [info script]] sta_session.tcl]
 
 proc input_file {name} {
-  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    stop "$name: no file at '[expr {[info exists ::env($name)] ? $::env($name) : {}}]'"
-  }
-  return $::env($name)
-}
-
-proc text_of {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
+  set path [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  need_file $path $name
+  return $path
 }
 
 if {$level ni {slice top flat}} {
@@ -29,12 +18,6 @@ if {$level ni {slice top flat}} {
 }
 
 # libraries at SS
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-if {![regexp {\nproc corner_libs .*?\n\}\n} [text_of flow/platform.tcl] corner_libs_proc]} {
-  stop "flow/platform.tcl defines no corner_libs"
-}
-eval $corner_libs_proc
-suppress_msg 1212
 foreach lib [corner_libs slow] {
   read_liberty $lib
 }
@@ -55,18 +38,6 @@ if {![link_design -no_black_boxes $design]} {
 }
 
 # parasitics
-proc read_parasitics {args} {
-  sta::redirect_string_begin
-  set error [catch {read_spef {*}$args} message]
-  set output [sta::redirect_string_end]
-  if {$error} {
-    stop "[lindex $args end]: $message"
-  }
-  set strays [regexp -all -inline -line {^.*(?:not found|not connected).*$} $output]
-  if {[llength $strays]} {
-    stop "[llength $strays] entries of [lindex $args end] name nothing in the netlist, first: [lindex $strays 0]"
-  }
-}
 if {$level eq "slice"} {
   read_parasitics [input_file SLICE_SPEF]
 } else {
@@ -79,54 +50,15 @@ if {$level eq "flat"} {
 }
 
 # constraints
-# Flat, the top's SDC is read with the slices' clock entries cut, so that
-# its port delays count from the top's own registers as in sign-off, and the
-# bank derates are taken from the slice's SDC and the base file that a
-# grade's SDC sources, as flat timing does.
+# Flat, the top's SDC is read with the slices' clock entries cut, and the
+# bank derates are taken from the slice's SDC, as in flat timing.
 set ::clock_tree_built 1
 set sdc [input_file [expr {$level eq "slice" ? "SLICE_SDC" : "TOP_SDC"}]]
-set slice_entries {}
 if {$level eq "flat"} {
-  foreach slice $slices {
-    foreach pin [get_pins -of_objects [get_nets $slice/clk]] {
-      if {[$pin is_leaf] && [$pin is_load] && [string match $slice/* [get_full_name $pin]]} {
-        lappend slice_entries $pin
-      }
-    }
-  }
-  if {[llength $slice_entries] < [llength $slices]} {
-    stop "the slices' clk nets reach [llength $slice_entries] cells inside the slices"
-  }
-  set_disable_timing $slice_entries
-}
-sta::redirect_string_begin
-set sdc_error [catch {read_sdc $sdc} message]
-set sdc_output [sta::redirect_string_end]
-if {$sdc_error} {
-  stop "$sdc: $message"
-}
-set unmatched [regexp -all -inline -line {^.*(?:not found|matched no|no objects|matches nothing).*$} $sdc_output]
-if {[llength $unmatched]} {
-  stop "$sdc names objects that the netlist lacks: [lindex $unmatched 0]"
-}
-if {$level eq "flat"} {
-  unset_disable_timing $slice_entries
-  set bank_derates 0
-  set files [list [input_file SLICE_SDC]]
-  while {[llength $files]} {
-    set files [lassign $files file]
-    foreach line [split [text_of $file] \n] {
-      if {[regexp {^source (constraints/\S+)$} $line -> sourced]} {
-        lappend files $sourced
-      } elseif {[regexp {^set_timing_derate .*fakeram_256x64} $line]} {
-        eval $line
-        incr bank_derates
-      }
-    }
-  }
-  if {!$bank_derates} {
-    stop "$::env(SLICE_SDC) and the files it sources set no bank derate"
-  }
+  read_constraints $sdc [slice_clock_entries $slices]
+  apply_bank_derates [input_file SLICE_SDC]
+} else {
+  read_constraints $sdc
 }
 set_propagated_clock [all_clocks]
 
