@@ -22,7 +22,8 @@ proc remove_unloaded {net {masters *}} {
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
-  foreach input [lsort -unique $inputs] {
+  # by name, since handles sort by address
+  foreach input [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $inputs] {
     remove_unloaded $input $masters
   }
 }

@@ -244,7 +244,10 @@ foreach term [$block getBTerms] {
     }
   }
 }
-add_region north_strip [list 0 $strip_bottom $die_width $strip_top] [lsort -unique $strip_registers]
+# Handles sort by address, which differs from run to run, so the strip's
+# registers are ordered by name.
+set strip_registers [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $strip_registers]
+add_region north_strip [list 0 $strip_bottom $die_width $strip_top] $strip_registers
 
 # configuration decoder at the row centre
 # it broadcasts each beat's push to all eight lane queues within the cycle, so it sits in the
