@@ -787,23 +787,23 @@ timing script on sign-off's netlists and parasitics.
    * - First runs, flat, routed and extracted
      - 329 ps
      - 352 ps
-     - ``runs/flat_timing_check.rst``
+     - run record Flat timing on the sign-off parasitics
    * - Closure runs, slice sign-off, mean register arrival
      -
      - 228 ps
-     - ``runs/pqd_slice_closure.rst``
+     - run record Slice closure run
    * - Closure runs, top clock tree stage, placement estimates
      - 269 ps
      - 232 ps
-     - ``runs/pqd_top_closure.rst``
+     - run record Top closure run
    * - Sign-off runs, slice sign-off, mean register arrival
      -
      - 233 ps
-     - ``runs/pqd_slice_signoff_pass.rst``
+     - run record Slice sign-off run
    * - Sign-off runs after the balance, flat, latest register of a slice
      - 285 ps
      - 268 ps
-     - ``runs/pqd_top_clock_balance.rst``
+     - run record Top clock balance run
 
 In the first runs insertion across the hierarchy read 727 ps flat, against
 the 595 ps limit. In the final runs it reads 557.9 ps flat and skew across

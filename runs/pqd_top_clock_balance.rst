@@ -16,7 +16,7 @@ Cause
 -----
 
 The top's sign-off run passed, but its flat figures read 127.4 ps of skew
-across the hierarchy at SS, against 100 ps (``pqd_top_signoff_pass.rst``).
+across the hierarchy at SS, against 100 ps (run record Top sign-off run).
 The slices spread their own registers over 66.7 ps, and the rest came from
 the top's tree, which was balanced on placement estimates. On the routed
 top each branch net of the slice trunk reached its far slice pins up to
@@ -178,7 +178,7 @@ Unchecked and open
 Flat hold at FF keeps 1.2 ps, on ``u_slice_1/u_issue/rec_idle`` into
 ``idle_q[1]``, where signoff, with the slice's view, reads 7.7 ps. The hold
 buffers rose by 176, most of them again on the stream inputs, whose
-minimum input delay is 0 at the mean arrival (``pqd_top_signoff_pass.rst``).
+minimum input delay is 0 at the mean arrival (run record Top sign-off run).
 The count stays open. The final reroute moves the long clock nets a little
 after the trims were measured, so the pins' spread after it (12.6 ps late
 arrival) differs from the 13.5 ps measured before it.

@@ -4,8 +4,8 @@ Top to GDS and its first full sign-off
 ``pqd_top`` went from its floorplan on the routed slice's views through
 placement, the clock tree, global and detailed routing, fill and GDS
 (``make top-final``), and ``signoff run signoff/pqd_top.toml --record``
-judged the result in full. The slice views are those of
-``pqd_slice_route.rst``. The RTL is that of commit ``57ba397``.
+judged the result in full. The slice views are those of the
+run record Slice to GDS and its first full sign-off. The RTL is that of commit ``57ba397``.
 
 .. image:: pqd_top_route.png
    :width: 600

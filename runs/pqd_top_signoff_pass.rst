@@ -12,7 +12,7 @@ rests on the bank's typical-only view and is an estimate.
 The project's flat figures on the same netlists and parasitics (``make
 figures``) then failed on skew across the hierarchy and on one hold path,
 so this database was not kept as the final one. The clock balance that
-followed is recorded in ``pqd_top_clock_balance.rst``.
+followed is recorded in the run record Top clock balance run.
 
 What changed
 ------------
@@ -35,7 +35,7 @@ That repair is gone. Hold is repaired after the tree on placement
 estimates, and after routing on extracted wires.
 
 Repair after routing. The stage now follows the order of the slice's
-sign-off run (``pqd_slice_signoff_pass.rst``). Slew and capacitance are
+sign-off run (run record Slice sign-off run). Slew and capacitance are
 repaired on the extracted wires, the top is routed globally without its
 old wires and repaired again, and setup and then hold, with the test inputs
 free, are repaired on the extracted wires. The seven slew pins of long-wire

@@ -5,37 +5,37 @@ Timing is at SS in mode ``func`` with OCV and uncertainty, hold at FF.
 Figures before the clock tree use ideal clocks, and figures through a bank
 are estimates from its typical-only view.
 
-=============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
+=============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
 Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Area um2   Hold     Record
                                                                                          buffers
-=============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
-``pqd_slice``  placement         +92.5    0        +0.9                       2,949               ``pqd_slice_place.rst``
-``pqd_top``    placement         -172.8   -7,561                                                  ``pqd_top_place.rst``, before
-``pqd_top``    placement         +1.7     0                                   2,444               ``pqd_top_place.rst``, after
-``pqd_slice``  GDS, sign-off     -3.9     -13.3    -9.3      0         3      3,237               ``pqd_slice_route.rst``
-``pqd_top``    GDS, sign-off     -7.5     -11.1    -35.1     0         24                6,356    ``pqd_top_route.rst``
-``pqd_slice``  GDS, sign-off     +50.3    0        +2.9      0         0      3,060      244      ``pqd_slice_closure.rst``
-``pqd_top``    GDS, part of      +31.5    0        -1.6      0         48     3,933      7,539    ``pqd_top_closure.rst``
+=============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
+``pqd_slice``  placement         +92.5    0        +0.9                       2,949               Slice placement at full size
+``pqd_top``    placement         -172.8   -7,561                                                  Top placement at full size, before
+``pqd_top``    placement         +1.7     0                                   2,444               Top placement at full size, after
+``pqd_slice``  GDS, sign-off     -3.9     -13.3    -9.3      0         3      3,237               Slice to GDS and its first full sign-off
+``pqd_top``    GDS, sign-off     -7.5     -11.1    -35.1     0         24                6,356    Top to GDS and its first full sign-off
+``pqd_slice``  GDS, sign-off     +50.3    0        +2.9      0         0      3,060      244      Slice closure run
+``pqd_top``    GDS, part of      +31.5    0        -1.6      0         48     3,933      7,539    Top closure run
                sign-off
-``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``pqd_slice_signoff_pass.rst``
-``pqd_top``    GDS, sign-off     +32.6    0        +2.1      0         0      3,636      3,653    ``pqd_top_signoff_pass.rst``
-``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    ``pqd_top_clock_balance.rst``
-``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``release_build.rst``
-``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    ``release_build.rst``
-``pqd_top``    ECO stage         +36.3             -35.8               0                 1,709    ``pqd_top_hold_repair.rst``, 1
-``pqd_top``    ECO stage         +33.2             -11.6               0                 1,662    ``pqd_top_hold_repair.rst``, 2
-``pqd_top``    ECO stage         +33.3             +3.3                0                 1,280    ``pqd_top_hold_repair.rst``, 3
-``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``release_1_1_candidate.rst``
-``pqd_top``    GDS, sign-off     +33.3    0        +7.1      0         0      3,523      1,280    ``release_1_1_candidate.rst``
-``pqd_top``    ECO stage         +31.8             +6.2                0                 722      ``pqd_top_hold_repair.rst``, 4
-``pqd_top``    GDS, sign-off     +31.8    0        +6.1      0         0      3,473      722      ``pqd_top_hold_repair.rst``, 4
-``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      ``release_1_1_build.rst``
-``pqd_top``    GDS, sign-off     +31.8    0        +6.1      0         0      3,473      722      ``release_1_1_build.rst``
-``pqd_slice``  GDS, sign-off     +8.5     0        +9.6      0         0      3,080      310      ``release_1_2_candidate.rst``
-``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      ``release_1_2_candidate.rst``
-``pqd_slice``  GDS, sign-off     +8.5     0        +9.6      0         0      3,080      310      ``release_1_2_build.rst``
-``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      ``release_1_2_build.rst``
-=============  ================  =======  =======  ========  ========  =====  =========  =======  ==============================
+``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      Slice sign-off run
+``pqd_top``    GDS, sign-off     +32.6    0        +2.1      0         0      3,636      3,653    Top sign-off run
+``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    Top clock balance run
+``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      Release build
+``pqd_top``    GDS, sign-off     +18.1    0        +7.7      0         0      3,648      3,829    Release build
+``pqd_top``    ECO stage         +36.3             -35.8               0                 1,709    Top hold repair on the balanced tree, 1
+``pqd_top``    ECO stage         +33.2             -11.6               0                 1,662    Top hold repair on the balanced tree, 2
+``pqd_top``    ECO stage         +33.3             +3.3                0                 1,280    Top hold repair on the balanced tree, 3
+``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      Release 1.1 candidate build
+``pqd_top``    GDS, sign-off     +33.3    0        +7.1      0         0      3,523      1,280    Release 1.1 candidate build
+``pqd_top``    ECO stage         +31.8             +6.2                0                 722      Top hold repair on the balanced tree, 4
+``pqd_top``    GDS, sign-off     +31.8    0        +6.1      0         0      3,473      722      Top hold repair on the balanced tree, 4
+``pqd_slice``  GDS, sign-off     +39.8    0        +3.2      0         0      3,061      267      Release 1.1 build
+``pqd_top``    GDS, sign-off     +31.8    0        +6.1      0         0      3,473      722      Release 1.1 build
+``pqd_slice``  GDS, sign-off     +8.5     0        +9.6      0         0      3,080      310      Release 1.2 candidate build
+``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      Release 1.2 candidate build
+``pqd_slice``  GDS, sign-off     +8.5     0        +9.6      0         0      3,080      310      Release 1.2 build
+``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      Release 1.2 build
+=============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
 propagated clocks. DRC there counts the router's violations, and the area is
@@ -55,7 +55,7 @@ slice, judged by a subset of the sign-off checks. Hold buffers are the cells tha
 in the final netlist. The first slice run's netlist was not kept, so its
 count is missing. The flat timing of the first runs was
 read again with the corrected flat script, as recorded in
-``flat_timing_check.rst``.
+the run record Flat timing on the sign-off parasitics.
 
 The slice's sign-off run used the flow of commit ``c3d52a1``, and the
 top's sign-off run that of commit ``0e31cd1`` on that slice. Both read
