@@ -18,14 +18,26 @@ this build.
    signoff: no step failed; each run's verdict is the last line of its log
 
 Each record check compared the run's figures with those that the second
-candidate try wrote (run record Release 1.2 candidate build). Every database of the slice, and every database of the top from its
-placement on, equals the second try's byte for byte, and so do both final
-netlists, both abstracts and the timing views. The top's floorplan and
-power grid databases differ, and where was not examined. The two GDS files have the same size
-as the second try's and differ in 558 bytes (slice) and 720 bytes (top).
-GDS keeps a time stamp in every structure, and the differing bytes were
-not examined further. Against release 1.1, both abstracts and the slice's
-pin order are unchanged byte for byte.
+candidate try wrote (run record Release 1.2 candidate build). Every
+database of the slice, and every database of the top from its placement
+on, equals the second try's byte for byte, and so do both final netlists,
+both abstracts and the timing views. Against release 1.1, both abstracts
+and the slice's pin order are unchanged byte for byte.
+
+The top's floorplan and power grid databases differ from the second
+try's. Written out as DEF, they differ only in the order of the north
+strip group's members, which the floorplan script sorted by object
+handle, and so by address, while the members themselves are the same.
+Placement reads the same design from either order. The main line now
+sorts them by name (run record Main line rebuild). Both GDS files have
+the same size as the second try's, and ``scripts/gds_compare.py`` finds
+every record equal but the dates of writing in the BGNLIB and BGNSTR
+records (93 in the slice's file, 120 in the top's).
+
+.. code-block:: text
+
+   pass  4441523 records, equal but for the dates in 93 BGNLIB and BGNSTR records
+   pass  8084525 records, equal but for the dates in 120 BGNLIB and BGNSTR records
 
 The flow closes both levels at 833.3 ps. Its SLVT pass ran after each
 setup repair of both levels and swapped no cell, so neither level holds an
@@ -243,9 +255,26 @@ and the top's two side by side after it (the slice's
 runs took about 860 s each and the top's about 1,890 s, against 1,564 s for
 release 1.1's one top run).
 
+Release runs
+------------
+
+After the build, ``signoff run --release`` judged all four variants again
+on the same build folder, each into a folder of its own
+(``build/signoff_release/NAME``), the slice's two side by side and then
+the top's, at seven threads each. Each read SIGNOFF PASS with the same
+checks as the build's run, and each ``report.json`` marks the run as a
+release. Every figure equals the build's run but the RTL simulation's run
+time.
+
+.. code-block:: text
+
+   SIGNOFF PASS pqd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pqd_slice-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pqd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pqd_top-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Not run or not checked
 ----------------------
 
-``signoff run --release`` was not run on this build. The hierarchy's drop
-with the banks scaled to the clock is the estimate above. The build ran at
-eight threads only.
+The hierarchy's drop with the banks scaled to the clock is the estimate
+above. The build ran at eight threads only.

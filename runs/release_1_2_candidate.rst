@@ -69,8 +69,8 @@ the first try (``5_3_eco.odb`` 6b99f628). The top's tree stage ran again
 for the same reason, and its global route's inputs came out unchanged, so
 the global route stood and the detailed route ran from it. The sign-off
 runs were started by hand with ``--record``, the slice's beside the top's
-flow, and ``make figures scan xcheck-netlist handoff-signoff hold-buffers``
-followed. This was not a clean build, and the release build repeats it
+flow, and ``make figures scan xcheck-netlist handoff-signoff hold-buffers
+input-hold`` followed. This was not a clean build, and the release build repeats it
 from an empty folder.
 
 All four runs read SIGNOFF PASS and wrote their figures to
