@@ -35,6 +35,8 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      Release 1.2 candidate build
 ``pqd_slice``  GDS, sign-off     +8.5     0        +9.6      0         0      3,080      310      Release 1.2 build
 ``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      Release 1.2 build
+``pqd_slice``  GDS, sign-off     +8.5     0        +9.6      0         0      3,080      310      Main line rebuild
+``pqd_top``    GDS, sign-off     +16.9    0        +4.0      0         0      3,477      733      Main line rebuild
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -108,7 +110,15 @@ failed slew. The second, of commit ``089b77c``, reused the first's build
 folder and read SIGNOFF PASS at both levels and both grades.
 
 The record Release 1.2 build holds one ``make signoff`` of commit
-``d37ae0d`` from an empty build folder, the two last rows, with setup at
-833.3 ps. All four runs read SIGNOFF PASS, their record checks compared
-the figures of the candidate's second try, and every database of the slice
-and of the top from its placement on equals that try's byte for byte.
+``d37ae0d`` from an empty build folder, the two rows before the main line
+rebuild's, with setup at 833.3 ps. All four runs read SIGNOFF PASS, their
+record checks compared the figures of the candidate's second try, and
+every database of the slice and of the top from its placement on equals
+that try's byte for byte.
+
+The record Main line rebuild holds one ``make signoff`` of commit
+``c21b8c2`` from an empty build folder, the two last rows, after the
+flat-timing setup was shared and the top's floorplan took its strip
+registers in name order. All four runs read SIGNOFF PASS, and every
+result equals the release 1.2 build's but the top's floorplan and power
+grid databases and the dates inside GDS and SPEF files.

@@ -22,6 +22,14 @@ requirements at both grades (run record Release 1.2 build). `signoff run
 --release` on that build reads SIGNOFF PASS for all four. The RTL is
 frozen at commit `57ba397`. `signoff/pending` is empty.
 
+The main line after release 1.2 shares the setup of its flat timing
+scripts and sorts the top's north strip registers by name, so that the
+top's floorplan database no longer depends on object addresses. A clean
+`make signoff` of commit `c21b8c2` reads SIGNOFF PASS for all four and
+gives every result of the release 1.2 build again, byte for byte but for
+the top's floorplan and power grid databases and the dates inside GDS and
+SPEF files (run record Main line rebuild).
+
 Release 1.1 is commit `cdb87fc` and release 1.0 is commit `d781328`. Each
 one's clean `make signoff` also reads SIGNOFF PASS at both levels, at the
 1.125 GHz grade alone.
