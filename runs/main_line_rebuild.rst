@@ -30,7 +30,11 @@ hierarchy below 25 ps at the 1.2 GHz grade. Every report, written SDC and
 log came out byte for byte as before, the session times in the logs
 aside.
 
-Each shared check stops its session with exit status 1 on a bad input.
+Each shared check stops its session with exit status 1 on a bad input:
+a slice SPEF that does not exist, the top's SPEF given for the slice, an
+SDC that names a port the netlist lacks, the top's SDC given as the
+slice's in a flat session (no bank derate), and an SDC that sources a
+missing file.
 
 .. code-block:: text
 
@@ -44,7 +48,7 @@ The GDS comparison fails on two different layouts and on a file cut short.
 
 .. code-block:: text
 
-   FAIL  record 0x06 at byte 90 of build/pqd_slice/6_final.gds differs from build/pqd_top/6_final.gds
+   FAIL  record 0x06 at byte 90 of /var/cache/ruston-pqd/rel12_build/pqd_slice/6_final.gds differs from /var/cache/ruston-pqd/rel12_build/pqd_top/6_final.gds
    FAIL  /tmp/cut.gds: record of 14 bytes at byte 999996 does not fit
 
 Timing views
@@ -55,7 +59,7 @@ an SDC without driving cells, so that a view holds only its own corner's
 delays and no driving cell is counted into its arcs. In the release 1.2
 build, the slice's clock-to-output at the smallest load reads 340.9 to
 450.5 ps in the SS view, 253.7 to 322.7 ps at TT and 203.3 to 252.2 ps at
-FF, over its 268 output arcs.
+FF, over its 268 clock-to-output arcs.
 
 Clean build
 -----------
@@ -103,7 +107,17 @@ Against the release 1.2 build, byte for byte:
      - equal
 
 The top's floorplan stage, run a second time from the same inputs into a
-folder of its own, wrote the same database byte for byte.
+folder of its own, wrote the same database byte for byte. Since the
+layout is that of release 1.2, its pictures and IR maps in the run record
+Release 1.2 build stand for this build. The flat figures read as there.
+
+.. code-block:: text
+
+   func  SS  setup     64.0 ps  TNS       0.0 ps  hold     11.8 ps  TNS       0.0 ps  pass  propagated clocks, parasitics from SPEF
+   func  FF  setup    230.9 ps  TNS       0.0 ps  hold      4.0 ps  TNS       0.0 ps  pass  propagated clocks, parasitics from SPEF
+   func-1200 SS  setup      8.5 ps  TNS       0.0 ps  hold     11.8 ps  TNS       0.0 ps  pass  propagated clocks, parasitics from SPEF
+   SS  insertion delay                      572.8 ps  at most 595.0 ps pass
+   SS  skew                                  80.8 ps  at most 100.0 ps pass
 
 .. list-table::
    :header-rows: 1
