@@ -30,6 +30,13 @@ hierarchy below 25 ps at the 1.2 GHz grade. Every report, written SDC and
 log came out byte for byte as before, the session times in the logs
 aside.
 
+A later commit gave the clock figures of flat timing the same procedure
+for a slice's first clock cells that the constraint read uses, in place
+of a copy of its loop. On the clean build below, its flat session in
+mode func at SS and the flat grade path listing gave the same reports,
+written SDC and clock figures as the build's own ``make figures`` and as
+the comparison above.
+
 Each shared check stops its session with exit status 1 on a bad input:
 a slice SPEF that does not exist, the top's SPEF given for the slice, an
 SDC that names a port the netlist lacks, the top's SDC given as the

@@ -86,10 +86,7 @@ proc mean {values} {
 set top_parts {}
 set slice_parts {}
 foreach slice $slices {
-  set entries [connected [get_pins $slice/clk] load $slice/]
-  if {![llength $entries]} {
-    stop "$slice/clk reaches no cell inside the slice"
-  }
+  set entries [slice_entries $slice]
   set entry [tcl::mathfunc::min {*}[lmap pin $entries {
     expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
   }]]

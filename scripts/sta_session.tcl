@@ -43,11 +43,7 @@ proc read_parasitics {args} {
   return $output
 }
 
-# top constraints on the flat netlist
-# The top's SDC counts its port delays from the mean clock arrival of the
-# top's own registers, which sign-off measures with the slices as macros. The
-# slices' clock entries are cut while it is read, so at_mean_arrival averages
-# the top's registers alone and takes its reference register among them.
+# loads or drivers on a pin's net
 proc connected {pin kind prefix} {
   set found {}
   set pins [$pin connected_pin_iterator]
@@ -61,16 +57,22 @@ proc connected {pin kind prefix} {
   return $found
 }
 
-proc slice_clock_entries {slices} {
-  set entries {}
-  foreach slice $slices {
-    set found [connected [get_pins $slice/clk] load $slice/]
-    if {![llength $found]} {
-      stop "$slice/clk reaches no cell inside the slice"
-    }
-    lappend entries {*}$found
+# first cells of a slice's clock
+proc slice_entries {slice} {
+  set found [connected [get_pins $slice/clk] load $slice/]
+  if {![llength $found]} {
+    stop "$slice/clk reaches no cell inside the slice"
   }
-  return $entries
+  return $found
+}
+
+# top constraints on the flat netlist
+# The top's SDC counts its port delays from the mean clock arrival of the
+# top's own registers, which sign-off measures with the slices as macros. The
+# slices' clock entries are cut while it is read, so at_mean_arrival averages
+# the top's registers alone and takes its reference register among them.
+proc slice_clock_entries {slices} {
+  return [concat {*}[lmap slice $slices {slice_entries $slice}]]
 }
 
 proc read_constraints {sdc {cut_entries {}}} {
