@@ -28,7 +28,7 @@ The top's floorplan and power grid databases differ from the second
 try's. Written out as DEF, they differ only in the order of the north
 strip group's members, which the floorplan script sorted by object
 handle, and so by address, while the members themselves are the same.
-Placement reads the same design from either order. The main line now
+Both builds' placement databases are equal. The main line now
 sorts them by name (run record Main line rebuild). Both GDS files have
 the same size as the second try's, and ``scripts/gds_compare.py`` finds
 every record equal but the dates of writing in the BGNLIB and BGNSTR

@@ -28,7 +28,9 @@ top's floorplan database no longer depends on object addresses. A clean
 `make signoff` of commit `c21b8c2` reads SIGNOFF PASS for all four and
 gives every result of the release 1.2 build again, byte for byte but for
 the top's floorplan and power grid databases and the dates inside GDS and
-SPEF files (run record Main line rebuild).
+SPEF files (run record Main line rebuild). The commits after it change
+report scripts and documents only, and the changed script read that
+build's data to the same reports.
 
 Release 1.1 is commit `cdb87fc` and release 1.0 is commit `d781328`. Each
 one's clean `make signoff` also reads SIGNOFF PASS at both levels, at the
