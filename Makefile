@@ -60,6 +60,7 @@ SLICE_DIR ?= build/pqd_slice
 TOP_DIR ?= build/pqd_top
 SLICE_B_DIR ?= build/pqd_slice_b
 TOP_B_DIR ?= build/pqd_top_b
+REVISION_B_DIR ?= build/revision_b
 SLICE_RTL := $(addprefix rtl/,pqd_slice.sv pqd_issue.sv pqd_bank.sv pqd_scale_lane.sv \
   pqd_layout_table.sv pqd_permute.sv pqd_bist.sv pqd_clock_gate.sv)
 SLICE_FUNC_SDC ?= constraints/pqd_slice.func.sdc

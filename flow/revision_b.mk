@@ -7,7 +7,6 @@
 # in a scratch session that holds every other net's wiring. Their new wiring
 # is spliced into the patched DEF, which is compared with the base's, and
 # encoded into the patched database, whose DEF must equal the spliced one.
-REVISION_B_DIR ?= build/revision_b
 REVISION_B_PATCH := eco/revision_b.patch
 REVISION_B_MODULES = $(sort $(patsubst b/rtl/%.sv,%,$(filter b/rtl/%,$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(REVISION_B_PATCH)))))
 
