@@ -317,7 +317,7 @@ outline_pqd_top := 522 250
 
 handoff-signoff: handoff
 	@for level in pqd_slice pqd_top; do \
-	  for run in $$level$(HANDOFF_REVISION) $(addprefix $$level$(HANDOFF_REVISION),$(GRADES)); do \
+	  for run in $${level}$(HANDOFF_REVISION) $(addprefix $${level}$(HANDOFF_REVISION),$(GRADES)); do \
 	    for file in activity/activity.tcl ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
 	      test -s build/signoff/$$run/$$file || { echo "handoff-signoff: no build/signoff/$$run/$$file; run signoff on $$run first"; exit 1; }; \
 	    done; \
@@ -325,7 +325,7 @@ handoff-signoff: handoff
 	done
 	for pair in "pqd_slice $(outline_pqd_slice)" "pqd_top $(outline_pqd_top)"; do \
 	  set -- $$pair; level=$$1; shift; outline="$$*"; \
-	  for run in $$level$(HANDOFF_REVISION) $(addprefix $$level$(HANDOFF_REVISION),$(GRADES)); do \
+	  for run in $${level}$(HANDOFF_REVISION) $(addprefix $${level}$(HANDOFF_REVISION),$(GRADES)); do \
 	    cp build/signoff/$$run/activity/activity.tcl $(HANDOFF_DIR)/$$level/$${run}_virus_activity.tcl || exit 1; \
 	    for rail in VDD VSS; do \
 	      cp build/signoff/$$run/ir/$$rail.voltage.csv $(HANDOFF_DIR)/$$level/$${run}_ir_$$rail.csv || exit 1; \
