@@ -202,11 +202,13 @@ at the block's mean arrival.
 With those minimums the stream and credit inputs carry most of the top's
 hold buffers. The top repairs hold once, after its ECO stage has balanced
 the tree on extracted wires, with a margin of 12 ps. Before that repair
-the worst stream input reads -20.2 ps of hold slack at FF and the worst
-credit input -19.4 ps (``make input-hold`` on the release 1.2 build, run
-record Release 1.2 build). A chip that guarantees 40 ps of minimum
-delay outside these ports, counted from the same mean arrival, would leave
-every one of them above that margin without a hold buffer.
+the worst stream input reads -30.4 ps of hold slack at FF and the worst
+credit input -27.4 ps (``make input-hold`` on the candidate build of
+release 1.3, run record Release 1.3 candidate build). A chip that
+guarantees 40 ps of minimum delay outside these ports, counted from the
+same mean arrival, would leave all but three stream inputs above that
+margin without a hold buffer, and 60 ps would leave every one of them.
+In release 1.2, 40 ps was enough for all.
 
 .. list-table::
    :header-rows: 1
@@ -670,9 +672,13 @@ records (*Runs*).
 From release 1.3 the hand-off is revision B's (``make handoff``), with each
 level's spare list and the top's list of changed mask layers. The base's
 views are written by the same targets into the base's build folders, and
-``make handoff HANDOFF_REVISION=`` hands off the base instead. Release 1.3
-is not yet declared, so the hand-off of release 1.2 is the latest released
-one. It comes from its release build, whose manifest names commit
+``make handoff HANDOFF_REVISION=`` hands off the base instead. The
+candidate build of release 1.3 wrote revision B's hand-off from commit
+``6813820``, and its manifest names that commit as clean (run record
+Release 1.3 candidate build). Its slice abstract, the top's abstract and
+the slice's pin order equal the base's, whose outline and pins are those
+of release 1.2. Release 1.3 is not yet declared, so the hand-off of
+release 1.2 is the latest released one. It comes from its release build, whose manifest names commit
 ``d37ae0d`` (run record Release 1.2 build). Against release 1.1, both
 abstracts and the slice's pin order are unchanged byte for byte, so a chip
 floorplan built on release 1.1 stands. Netlists, timing views, parasitics

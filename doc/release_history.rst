@@ -8,13 +8,15 @@ build's verdicts and figures, and its hand-off package names the commit in
 its manifest. Releases 1.0 to 1.2 share the RTL of commit ``57ba397``, the
 testbench and every limit of the requirements.
 
-=======  ===========  =================  ======================  =================
+=======  ===========  =================  ======================  ===========================
 Release  Commit       Speed grades       Clean ``make signoff``  Run record
-=======  ===========  =================  ======================  =================
+=======  ===========  =================  ======================  ===========================
+1.3      candidate    1.125 and 1.2 GHz  4 h 15 min              Release 1.3 candidate build
+         ``6813820``
 1.2      ``d37ae0d``  1.125 and 1.2 GHz  2 h 15 min              Release 1.2 build
 1.1      ``cdb87fc``  1.125 GHz          2 h 15 min              Release 1.1 build
 1.0      ``d781328``  1.125 GHz          3 h 50 min              Release build
-=======  ===========  =================  ======================  =================
+=======  ===========  =================  ======================  ===========================
 
 Every build ran at eight threads with make running two jobs at a time.
 Every figure through a bank rests on the bank's typical-only view and is an
@@ -33,20 +35,39 @@ instead of 1 (interface manual, sections Tile port and TAP). The ports, pin
 order, outline, record format, latency, throughput, March C-, scan and
 every target at both speed grades stay those of release 1.2.
 
-No clean build of release 1.3 has run yet. A development build gave
-SIGNOFF PASS for the base at both levels and grades and for revision B of
-the slice, and revision B of the top missed only its goal of no added cell,
-by the two spare tie cells that it joins (run records Base with spare
-cells and Revision B in metal only). That build also brought a fix stage
-after the full reroute at both levels, whose held routing is that of the
-metal-only change. The main line that release 1.3 starts from shares the
-setup of its flat timing scripts and sorts the top's north strip registers
-by name. A clean ``make signoff`` of commit ``c21b8c2`` read SIGNOFF PASS
-for all four sign-off variants and gave every result of the release 1.2
+One clean ``make signoff`` of commit ``6813820`` built the base and
+revision B of both levels and signed off all eight variants (run record
+Release 1.3 candidate build). The base read SIGNOFF PASS at both levels
+and grades, and so did revision B of the slice. Revision B of the top
+passed the frozen check of the base layers, pins, pin order and outline
+and its goals of no cell added, removed, resized or moved, and failed only
+on a row of ``signoff/pending`` that still listed the goal of no added
+cell, which a development build had missed (run records Base with spare
+cells and Revision B in metal only). Commit ``d74aa4c`` removes the row,
+and from it both variants of revision B of the top read SIGNOFF PASS on
+the same build. The build's hand-off step failed on a shell variable,
+which commit ``c942291`` mends. Release 1.3 is declared once one clean
+build reads SIGNOFF PASS for all eight variants.
+
+Against release 1.2 the base holds 465 more cells in each slice and 304
+more in the top, with the spares and the repair that came with them. The
+slice's setup at 1.2 GHz falls from +8.5 ps to +1.6 ps, on the record
+input into the issue logic, and revision B takes it to +0.8 ps. Flat hold
+at FF rises from +4.0 ps to +6.9 ps and skew across the hierarchy falls
+from 80.8 ps to 76.7 ps. The drop across the hierarchy at 1.25 times the
+power-virus power reads 2.33% on VDD at 1.125 GHz and 2.46% at 1.2 GHz,
+against 3%. Revision B re-routes four nets in each slice and two in the
+top, and a re-spin from the base orders only metal and via masks.
+
+The work on release 1.3 also brought a fix stage after the full reroute at
+both levels, whose held routing is that of the metal-only change. The main
+line that release 1.3 starts from shares the setup of its flat timing
+scripts and sorts the top's north strip registers by name. A clean
+``make signoff`` of commit ``c21b8c2`` read SIGNOFF PASS for all four
+sign-off variants of release 1.2 and gave every result of its release
 build again, byte for byte but for the top's floorplan and power grid
 databases and the dates inside GDS and SPEF files (run record Main line
-rebuild). Until the work on release 1.3 began, the commits after it changed
-report scripts and documents only.
+rebuild).
 
 Release 1.2
 -----------

@@ -242,5 +242,6 @@ This is a development build, not a clean one: it started from an earlier
 build folder, and the slice's fix stage and the top's from the ECO stage on
 were run by hand after their scripts changed. ``make hold-buffers``,
 ``make input-hold`` and the hand-off were not run on it, and the endpoint
-comparison covers the slice alone. The release build of release 1.3 is to
-give the figures of the README.
+comparison covers the slice alone. The candidate build of release 1.3
+repeated the base from a clean checkout, and its figures, not these, stand
+in the README (run record Release 1.3 candidate build).

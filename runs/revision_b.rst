@@ -182,5 +182,7 @@ this run carry the fault until the next build.
 
 The frozen check compares the base layers with the base's final database,
 and the base of this run is a development build (run record Base with
-spare cells). The release build of release 1.3 is to repeat this run from
-a clean checkout.
+spare cells). The candidate build of release 1.3 repeated this run from a
+clean checkout, with the dont_touch mark kept on the used spares and the
+goal of no added cell passing at both levels (run record Release 1.3
+candidate build). Its figures supersede those of this record.

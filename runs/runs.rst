@@ -42,6 +42,10 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    GDS, sign-off     +6.8     0        +9.2      0         0      3,510               Base with spare cells
 ``pqd_slice``  GDS, sign-off     +11.7    0        +6.5      0         0      3,121               Revision B in metal only
 ``pqd_top``    GDS, sign-off     +6.8     0        +9.2      0         0      3,510               Revision B in metal only
+``pqd_slice``  GDS, sign-off     +1.6     0        +6.9      0         0      3,123      402      Release 1.3 candidate build
+``pqd_top``    GDS, sign-off     +6.8     0        +9.2      0         0      3,510      797      Release 1.3 candidate build
+``pqd_slice``  GDS, sign-off     +0.8     0        +6.9      0         0      3,123      402      Release 1.3 candidate build, revision B
+``pqd_top``    GDS, sign-off     +6.8     0        +9.2      0         0      3,510      797      Release 1.3 candidate build, revision B
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -137,3 +141,10 @@ both levels after the fix stage that followed it (flow of commit
 base, the two last rows. Its slice read SIGNOFF PASS, and its top missed
 the goal of no added cell by the two spare tie cells that it uses. Neither
 is a clean build.
+
+The record Release 1.3 candidate build holds one ``make signoff`` of
+commit ``6813820`` from an empty build folder, the four last rows, with
+setup at 833.3 ps. It built the base and revision B of both levels. Six
+runs read SIGNOFF PASS, and revision B of the top read SIGNOFF FAIL at both
+grades on a stale pending row alone, with every figure, the frozen check
+and the goals passing.

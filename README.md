@@ -13,84 +13,87 @@ an IEEE 1149.1 TAP.
 
 ![the block, units in colour](runs/pqd_top_units.png)
 
-Release 1.2 is commit `d37ae0d`. A clean `make signoff` of that commit, from
-an empty build folder, reads SIGNOFF PASS for `pqd_slice` and `pqd_top` at
-the 1.125 GHz grade and for `pqd_slice-1200` and `pqd_top-1200` at the
-1.2 GHz grade, in full runs of both modes at SS, TT and FF, and the
-project's own figures across the hierarchy meet every target of the
-requirements at both grades (run record Release 1.2 build). `signoff run
---release` on that build reads SIGNOFF PASS for all four. Its RTL is that
-of commit `57ba397`, where the RTL was frozen. `signoff/pending` is empty.
-A clean `make signoff` of the main line at commit `c21b8c2` gave every
-result of release 1.2 again (run record Main line rebuild).
+Release 1.2 is commit `d37ae0d`, the latest declared release. A clean
+`make signoff` of that commit reads SIGNOFF PASS for `pqd_slice` and
+`pqd_top` at the 1.125 GHz grade of the requirements and for
+`pqd_slice-1200` and `pqd_top-1200` at a faster 1.2 GHz grade on the same
+layout (run record Release 1.2 build).
 
-Release 1.3 is in progress. It designs spare cells into a new base layout
-with the function of release 1.2, and makes revision B from that base in
-metal only, with more tile credits a slice and a new IDCODE version. A
-development build of commit `1f99093`'s flow, not a clean one, gave
-SIGNOFF PASS for the base of both levels at both grades and for revision B
-of the slice at both grades. Revision B of the top passed every check but
-one goal: the two spare tie cells that it joins count as added cells,
-since the base left them without any connection (run records Base with
-spare cells and Revision B in metal only). The spares now give each tie
-output a net of its own, which the next build of the base takes, and
-`signoff/pending` lists the goal until then. No README figure comes from
-release 1.3 yet.
+Release 1.3 designs spare cells into a new base layout with the function
+of release 1.2, and makes revision B from that base in metal only, with 24
+tile credits a slice instead of 16 and IDCODE version 2 instead of 1. One
+clean `make signoff` of commit `6813820` built the base and revision B of
+both levels and signed off all eight variants (run record Release 1.3
+candidate build). The base read SIGNOFF PASS at both levels and grades,
+and so did revision B of the slice, with its frozen check of the base
+layers and its goals of no cell added, removed, resized or moved. Revision
+B of the top passed its frozen check and every goal, and failed only
+because `signoff/pending` still listed the goal of no added cell as open.
+Commit `d74aa4c` removes that row, and revision B of the top, judged again
+from it on the same build, reads SIGNOFF PASS at both grades. The build's
+`make handoff-signoff` also failed, on a shell variable that commit
+`c942291` mends. Release 1.3 is declared once a clean build of one commit
+reads SIGNOFF PASS for all eight, which has not run yet. The figures of
+the table's release 1.3 columns come from the candidate build, and
+`signoff/pending` is empty.
 
 ## Releases
 
 The release history (*Ruston-PQD release history*) gives each release's
 notes, build and run record.
 
+- Release 1.3 is in progress, with a candidate build of commit `6813820`.
 - Release 1.2 is commit `d37ae0d` and adds the 1.2 GHz speed grade on the layout of the 1.125 GHz grade.
 - Release 1.1 is commit `cdb87fc` and changes the top's clock plan and hold repair, not the function.
 - Release 1.0 is commit `d781328`, the first signed-off build of both levels, at 1.125 GHz.
 
 ## Targets and results
 
-Both release 1.2 columns come from its release build (run record Release
-1.2 build), `make -j2 THREADS=8 signoff` on a clean checkout of commit
-`d37ae0d` with an empty build folder, then `make hold-buffers input-hold`
-on that build. The layout is one, so figures that do not depend on the
-period stand once. The release 1.1 column comes from its release build
-(run record Release 1.1 build). The function checks come from `make ci` on
-a clean checkout of commit `d37ae0d` ("12 passed, 0 failed"). Columns for
-the base and revision B of release 1.3 join the table when its build has
-run, and the release 1.1 column then leaves it for its run record.
+The release 1.2 column comes from its release build (run record Release
+1.2 build), and the release 1.3 columns from the candidate build of commit
+`6813820`, `make -j2 THREADS=8 signoff` on a clean checkout with an empty
+build folder, then `make hold-buffers input-hold` on that build (run
+record Release 1.3 candidate build). A pair of figures gives the
+1.125 GHz grade before the 1.2 GHz grade. Figures that do not depend on
+the period stand once, since each revision has one layout for both grades.
+The function checks come from `make ci` on clean checkouts of commits
+`6813820` and `d74aa4c` ("15 passed, 0 failed" each).
 
-| target | limit | release 1.1 | release 1.2 at 1.125 GHz | release 1.2 at 1.2 GHz | source |
+| target | limit | release 1.2 | release 1.3 base | release 1.3 revision B | source |
 |---|---|---|---|---|---|
 | weights a cycle, power-virus workload | at least 255 | 256 | 256 | 256 | `signoff`, bench, both levels |
 | record-to-tile latency | at most 11 cycles | 9 | 9 | 9 | same runs |
-| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | same | same | all sign-off runs |
-| slice timing, signoff | not negative | setup +39.8 ps (func SS), hold +3.2 ps (FF) | setup +33.4 ps, hold +9.6 ps | setup +8.5 ps, hold +9.6 ps | slice sign-off runs |
-| top timing, signoff | not negative | setup +31.8 ps (func SS), +675.7 ps (shift SS); hold +6.1 ps (FF, both modes) | setup +72.4 ps (func SS), +676.6 ps (shift SS); hold +4.0 ps (FF, both modes) | setup +16.9 ps (func SS); shift and hold as at 1.125 GHz | top sign-off runs |
-| flat timing across the hierarchy | not negative | func: setup +31.8 ps at SS, hold +3.2 ps at FF; shift: setup +675.7 ps, hold +3.2 ps | func: setup +64.0 ps at SS, hold +4.0 ps at FF (+11.8 ps at SS); shift: setup +676.6 ps, hold +4.0 ps | func: setup +8.5 ps at SS, hold +4.0 ps at FF | `make figures` |
-| insertion across the hierarchy at SS | at most 595 ps | 562.8 ps | 572.8 ps | same layout | `make figures` |
-| skew across the hierarchy at SS | at most 100 ps | 80.8 ps (73.2 ps at FF) | 80.8 ps (76.3 ps at FF) | same layout | `make figures` |
-| port registers from their level's mean at SS | 40 ps (signoff 5% of the period) | top 15.3 ps, slice 31.1 ps | top 24.6 ps, slice 18.4 ps | same layout | `make figures` |
-| clock slew at TT | at most 60 ps | slice 57.9 ps, top 48.7 ps | slice 57.8 ps, top 52.2 ps | same layout | all sign-off runs |
-| slew at SS | at most 320 ps | slice 316.9 ps, top 240.4 ps, 0 pins over | slice 307.9 ps, top 247.0 ps, 0 pins over | same layout | all sign-off runs |
+| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | same | pass with revision B's bench; mutants 100% | all sign-off runs |
+| slice timing, signoff | not negative | setup +33.4 / +8.5 ps (func SS), hold +9.6 ps (FF) | setup +23.9 / +1.6 ps, hold +6.9 ps | setup +23.1 / +0.8 ps, hold +6.9 ps | slice sign-off runs |
+| top timing, signoff | not negative | setup +72.4 / +16.9 ps (func SS), +676.6 ps (shift SS); hold +4.0 ps (FF, both modes) | setup +62.4 / +6.8 ps, +656.0 ps; hold +9.2 ps | same as the base | top sign-off runs |
+| flat timing across the hierarchy | not negative | func: setup +64.0 / +8.5 ps at SS, hold +4.0 ps at FF (+11.8 ps at SS); shift: setup +676.6 ps, hold +4.0 ps | func: setup +58.5 / +3.0 ps, hold +6.9 ps (+14.4 ps at SS); shift: setup +656.0 ps, hold +6.9 ps | same as the base | `make figures` |
+| insertion across the hierarchy at SS | at most 595 ps | 572.8 ps | 567.3 ps | 567.3 ps | `make figures` |
+| skew across the hierarchy at SS | at most 100 ps | 80.8 ps (76.3 ps at FF) | 76.7 ps (78.2 ps at FF) | same | `make figures` |
+| port registers from their level's mean at SS | 40 ps (signoff 5% of the period) | top 24.6 ps, slice 18.4 ps | top 16.7 ps, slice 22.6 ps | same | `make figures` |
+| clock slew at TT | at most 60 ps | slice 57.8 ps, top 52.2 ps | slice 59.7 ps, top 49.4 ps | same | all sign-off runs |
+| slew at SS | at most 320 ps | slice 307.9 ps, top 247.0 ps, 0 pins over | slice 284.5 ps, top 259.5 ps, 0 pins over | same | all sign-off runs |
 | routing, DRC, LVS | pass | pass at both levels, 0 router violations | same | same | all sign-off runs |
-| static IR drop, slice | 0.8% a rail | VDD 0.70%, VSS 0.63% | VDD 0.64%, VSS 0.57% | VDD 0.68%, VSS 0.61% | slice sign-off runs |
-| static IR drop, top | 1.6% a rail | VDD 1.19% (8.34 mV), VSS 1.03% (7.23 mV) | VDD 1.19% (8.34 mV), VSS 1.03% (7.22 mV) | VDD 1.26% (8.82 mV), VSS 1.09% (7.64 mV) | top sign-off runs |
-| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD (0.70% + 1.19%) x 1.25 = 2.36% | VDD (0.64% + 1.19%) x 1.25 = 2.29% | VDD (0.68% + 1.26%) x 1.25 = 2.43%; 2.45% with the banks at 0.96 mW | all sign-off runs, run record Release 1.2 build |
-| power, workload at TT | | 220.0 mW, of which 197.4 mW in the eight slices | 219.5 mW, of which 196.9 mW in the slices | 231.4 mW, of which 207.4 mW in the slices | top sign-off runs |
-| leakage at TT, top and eight slices | | 0.228 mW | 0.220 mW | 0.220 mW | all sign-off runs |
-| top cell area | | 3,473.2 um2 | 3,476.9 um2 | same layout | top sign-off runs |
-| slice utilization | 53% | 50.97% | 51.13% | same layout | `make figures` |
-| channels between slices | at most 12 um | 9.94 um | 9.94 um | same layout | `make figures` |
-| SLVT share | at most 32% a level and across the hierarchy | 0% at both levels | 0% at both levels and across the hierarchy | same layout | `make figures` |
-| hold buffers | top 5%, slice 2% | slice 267 of 23,732 (1.1%); top 722 of 20,278 (3.6%) | slice 310 of 23,843 (1.3%); top 733 of 20,313 (3.6%) | same layout | final databases, `make hold-buffers` |
-| scan shift and capture through all 40 chains | pass | SCAN PASS | SCAN PASS | same layout | `make scan` |
-| four-state reset check | pass | XCHECK PASS on the final netlists | XCHECK PASS on the final netlists | same layout | `make xcheck-netlist` |
+| base layers, pins, pin order, outline against the base | unchanged | | | 0 changes at both levels | revision B's sign-off runs |
+| cells added, removed, resized, moved against the base | 0 | | | 0, 0, 0, 0 at both levels | revision B's sign-off runs |
+| static IR drop, slice | 0.8% a rail | VDD 0.64 / 0.68%, VSS 0.57 / 0.61% | VDD 0.67 / 0.71%, VSS 0.60 / 0.64% | same | slice sign-off runs |
+| static IR drop, top | 1.6% a rail | VDD 1.19 / 1.26%, VSS 1.03 / 1.09% | VDD 1.19 / 1.26%, VSS 1.04 / 1.09% | same | top sign-off runs |
+| IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD 2.29 / 2.43% | VDD (0.67% + 1.19%) x 1.25 = 2.33%, 2.46% at 1.2 GHz | same | all sign-off runs |
+| power, workload at TT | | 219.5 / 231.4 mW, of which 196.9 / 207.4 mW in the slices | 220.8 / 232.8 mW, of which 198.1 / 208.6 mW in the slices | same | top sign-off runs |
+| leakage at TT, top and eight slices | | 0.220 mW | 0.222 mW | same | all sign-off runs |
+| top cell area | | 3,476.9 um2 | 3,509.8 um2 | same | top sign-off runs |
+| slice utilization | 53% | 51.13% | 51.50% | same | `make figures` |
+| channels between slices | at most 12 um | 9.94 um | 9.94 um | same | `make figures` |
+| SLVT share | at most 32% a level and across the hierarchy | 0% at both levels and across the hierarchy | slice 0%, top 0.01% (2 cells), hierarchy 0.00% | same | `make figures` |
+| hold buffers | top 5%, slice 2% | slice 310 of 23,843 (1.3%); top 733 of 20,313 (3.6%) | slice 402 of 24,312 (1.7%); top 797 of 20,625 (3.9%) | same, no cell added | final databases, `make hold-buffers` |
+| spare cells | about 1% of each level's cells, within 25 um of any point | | slice 240 in 24 groups (0.99%), farthest point 14.3 um from a group; top 240 (1.16%), 23.9 um | slice: 1 OR2 used, 215 free; top: 1 TIEHI and 1 TIELO used, 214 free; 24 group ties at each level | `make spares`, `make spares-b` |
+| scan shift and capture through all 40 chains | pass | SCAN PASS | SCAN PASS | SCAN PASS | `make scan`, `make scan-b` |
+| four-state reset check | pass | XCHECK PASS on the final netlists | XCHECK PASS on the final netlists | XCHECK PASS on the final netlists | `make xcheck-netlist`, `make xcheck-netlist-b` |
 | March C- on all 32 banks | pass | pass, the bench on the final netlists | same | same | all sign-off runs, gatesim |
 
 The figures through a bank (paths through it, its power and so the IR
 drop) rest on the bank's typical-only view and are estimates. The bank's
 0.9 mW is the requirements' estimate at 1.125 GHz and stays in both grades'
-runs, and the 0.96 mW figure of the table scales it to 1.2 GHz by hand
-(run record Release 1.2 build).
+runs.
 
 ## Closed and open
 
@@ -102,36 +105,45 @@ levels' floorplans, power grids with their hot-spot work, clock trees,
 routing and repair after routing; the full sign-off runs of both levels at
 both speed grades; the flat figures across the hierarchy at both grades;
 the hand-off views (`make handoff handoff-signoff`); the release builds of
-releases 1.0, 1.1 and 1.2; the top's hold repair on the balanced tree at
-3.6% of the top's cells; the 1.2 GHz grade on the layout of the 1.125 GHz
-grade, with the SLVT pass ready and unused; the repeats that release 1.1
-left in the flow and report scripts. The hold drift report's classes T1
-inputs, scan inputs and slice inputs are now before T1, scan shift and
-slice boundary, the names of the other hold reports.
+releases 1.0, 1.1 and 1.2; the 1.2 GHz grade on the layout of the
+1.125 GHz grade; release 1.3's spare plan and spare check, its base and
+revision B of both levels from one clean build with the frozen check and
+the goals of revision B passing, and revision B's hand-off with the spare
+lists and the changed mask layers.
 
 Open:
 
-- Release 1.3 has no clean build yet. Its development build missed the
-  goal of no added cell on revision B of the top (see above), and its
-  revision B databases carry used spares without their dont_touch mark,
-  which the patch stage now keeps. The base's thinnest margins there are
-  the top's setup at 1.2 GHz (+6.8 ps) and the slice's clock slew at TT
-  (59.2 ps of 60 ps). Skew across the hierarchy rose from 80.8 ps to
-  88.4 ps, and its earliest sink is a spare flop.
-- The stream and credit inputs carry 508 of the top's 733 hold buffers,
+- Release 1.3 is not declared. Its candidate build read SIGNOFF FAIL for
+  revision B of the top at both grades on the stale pending row alone
+  (see above), and its `make handoff-signoff` failed on a shell variable
+  that commit `c942291` mends. No clean build of that commit or a later
+  one has run.
+- Setup at 1.2 GHz is thin in the slice: +1.6 ps in the base and +0.8 ps
+  in revision B, on the record input `rec_valid` into
+  `u_issue/head_layout_q`, whose capture clock arrives 53 ps before the
+  input delay's reference and whose path holds a 35 ps hold buffer. Flat
+  setup at 1.2 GHz is +3.0 ps inside the slices, and the top's +6.8 ps,
+  T1 into a clock gate enable of lane queue 1.
+- The slice's clock slew at TT reads 59.7 ps of 60 ps on the layout
+  table's select registers. The fix stage upsizes a clock driver only over
+  88 ps at SS, a limit taken from the ratio of one clock gate's SS and TT
+  slews.
+- The stream and credit inputs carry 528 of the top's 797 hold buffers,
   since their minimum input delay is 0 at the mean clock arrival, as the
   specification's port budgets give it. Before repair the worst stream
-  input reads -20.2 ps of hold at FF and the worst credit input -19.4 ps
-  (`make input-hold`). A minimum of 40 ps outside those ports, if the chip
-  guarantees it, would spare them (integration notes).
-- Flat hold at FF is 4.0 ps, at the top's inputs. Setup at 1.2 GHz is thin
-  in the slice (+8.5 ps, the S3 scale register into the lanes' product,
-  38 endpoints under 25 ps) and the top (+16.9 ps, T1 into lane queue 0's
-  clock gate enables). The SLVT pass would take them if a later change
-  pushed them under the margin.
-- The slice's slew at SS reads 307.9 ps of 320 ps on one select net of the
-  permutation network, after its RVT driver is swapped to LVT behind the
-  ECO stage's reroute.
+  input reads -30.4 ps of hold at FF and the worst credit input -27.4 ps
+  (`make input-hold`). A minimum of 40 ps outside those ports would spare
+  all but 3 of them, and 20 ps more every one (integration notes).
+- In the slice, revision B's reset net gained the spare OR2's input and
+  wire, so registers behind the reset tree's first buffer lost up to
+  5.5 ps of setup, keeping over 469 ps. A reset net lower in the tree
+  would have left them alone. In the top, endpoints that the patch does
+  not reach moved by up to 1.2 ps, and the cause was not traced (run
+  record Release 1.3 candidate build).
+- The fix stage's setup repair runs behind a global route of its own,
+  since a global router callback crashed it without one. Both the fix
+  stage and the ECO stage legalize their new cells with code of their own,
+  not shared.
 - The tap balance gave every strip tap of release 1.1 at least one stage,
   where one stage fewer on each would leave the same spread by the
   chooser's own figures. The chooser tries common arrivals only from the
@@ -139,8 +151,8 @@ Open:
 - Signoff's DRC judges a random draw of windows at each level. The kit
   has no antenna rules, so that check has nothing to judge, and no LVS
   deck, so signoff's LVS traces metal and vias to the cells' pins. The
-  release builds ran at eight threads, and a build at another thread count
-  may route differently.
+  builds ran at eight threads, and a build at another thread count may
+  route differently. `signoff run --release` has not run on release 1.3.
 
 ## Use
 
@@ -184,10 +196,11 @@ configurations, `pqd_slice_b` and `pqd_top_b`, take the same variants.
 | `make scan` | shift through all 40 chains of the final netlists |
 | `make xcheck`, `make xcheck-netlist` | the four-state reset check on the RTL and on the final netlists |
 
-A whole `make signoff` of release 1.2 took 2 h 15 min at eight threads,
-most of it in the top's detailed route, ECO stage and signoff run. Release
-1.3 adds a fix stage at each level and revision B's stages and runs, and
-has not been timed in one run yet.
+A whole `make signoff` of release 1.3's candidate took 4 h 15 min at
+eight threads, most of it in the top's detailed route and ECO stage, the
+sign-off runs of the top's two revisions, and the scan simulation of each
+revision (run record Release 1.3 candidate build). Release 1.2's took
+2 h 15 min.
 Each level's `logs/runtime.txt` gives the time of every stage.
 
 The project needs the machine's installed tools: the `signoff` command,
