@@ -58,9 +58,9 @@ The slice's figures equal, digit for digit, those of an earlier clean build
 of the same commit that was stopped during the top's ECO stage when its
 machine was shut down. The base of the top reads the same slacks, cell
 area and IR drop as the development build, and its power differs by
-0.04 mW (run record Base with spare cells). Every record check passed against the rows of
-``runs/signoff.csv`` that the development build wrote, each figure within
-2% of its row (2% of the period for a slack).
+0.04 mW (run record Base with spare cells). Every record check passed
+against the rows of ``runs/signoff.csv`` that the development build wrote,
+each figure within 2% of its row (2% of the period for a slack).
 
 Stage times
 -----------
@@ -89,7 +89,7 @@ Stage times
      - 93
      - 25
      - 61
-   * - global placement with spares
+   * - global placement
      - 181
      -
      - 118
@@ -130,8 +130,9 @@ Stage times
      - 28
      - 2
 
-Revision B's metal-only stage took 59 s for the slice and 76 s for the
-top. The slice's stages ran beside the test command and the top's early
+The slice's global placement includes scan insertion and, in the base,
+the spares, and the top places in one stage. Revision B's metal-only
+stage took 59 s for the slice and 76 s for the top. The slice's stages ran beside the test command and the top's early
 stages, and the top's detailed route beside the four sign-off runs of the
 slice, so every stage ran slower than in release 1.2's build, where each
 had more of the machine.
@@ -140,8 +141,11 @@ Results
 -------
 
 Release 1.2 is its release build (run record Release 1.2 build). Setup
-and hold are signoff's, at SS for setup and FF for hold unless named, and
-a pair of figures gives the 1.125 GHz grade before the 1.2 GHz grade.
+and hold are signoff's, at SS for setup and FF for hold unless named.
+Figures joined by a slash follow the list in the row's name (TT / FF,
+VDD / VSS). Where the name gives no list, they give the 1.125 GHz grade
+before the 1.2 GHz grade, and in the IR rows the second pair is the
+1.2 GHz grade's. Setup at TT and FF is at 1.125 GHz.
 Power and leakage are at TT on the power-virus workload, and the top's
 power holds the eight slices' runs. Flat figures, insertion, skew,
 utilization and SLVT share are ``make figures`` on each revision's
@@ -308,13 +312,12 @@ select registers.
 
 The slice's setup at 1.2 GHz fell from +8.5 ps in release 1.2 to +1.6 ps.
 Its worst path is the record input, whose budget is fixed, into a register
-whose clock arrives early, and the ECO stage's hold buffer on it
-(``u_issue/hold3671``, 35 ps) stands in the path. The capture clock
-arrives 53 ps before the clock of the reference register from which the input delay
-counts. Flat hold at FF rose from
-+4.0 ps to +6.9 ps and skew across the hierarchy fell from 80.8 ps to
-76.7 ps, and the spare flops sit inside the tree's spread, neither its
-earliest nor its latest sink.
+whose clock arrives early, and a hold buffer (``u_issue/hold3671``, 35 ps)
+stands in the path. The capture clock arrives 53 ps before the clock of
+the reference register from which the input delay counts. Flat hold at FF
+rose from +4.0 ps to +6.9 ps and skew across the hierarchy fell from
+80.8 ps to 76.7 ps. The spare flops sit inside the tree's spread, neither
+its earliest nor its latest sink.
 
 The SLVT pass of the top's clock tree stage swapped two cells, both AND3x2
 of lane queue 7, where three paths read under 5 ps. Release 1.2 had none.
