@@ -673,9 +673,10 @@ From release 1.3 the hand-off is revision B's (``make handoff``), with each
 level's spare list and the top's list of changed mask layers. The base's
 views are written by the same targets into the base's build folders, and
 ``make handoff HANDOFF_REVISION=`` hands off the base instead. The
-candidate build of release 1.3 wrote revision B's hand-off from commit
-``6813820``, and its manifest names that commit as clean (run record
-Release 1.3 candidate build). Its slice abstract, the top's abstract and
+candidate build of release 1.3 wrote revision B's views from commit
+``6813820``, and ``make handoff-signoff`` from commit ``c942291`` added the
+sign-off results, so the manifest names that commit (run record Release
+1.3 candidate build). Its slice abstract, the top's abstract and
 the slice's pin order equal the base's, whose outline and pins are those
 of release 1.2. Release 1.3 is not yet declared, so the hand-off of
 release 1.2 is the latest released one. It comes from its release build, whose manifest names commit
