@@ -676,10 +676,12 @@ views are written by the same targets into the base's build folders, and
 candidate build of release 1.3 wrote revision B's views from commit
 ``6813820``, and ``make handoff-signoff`` from commit ``c942291`` added the
 sign-off results, so the manifest names that commit (run record Release
-1.3 candidate build). Its slice abstract, the top's abstract and
-the slice's pin order equal the base's, whose outline and pins are those
-of release 1.2. Release 1.3 is not yet declared, so the hand-off of
-release 1.2 is the latest released one. It comes from its release build, whose manifest names commit
+1.3 candidate build). Its slice abstract, the top's abstract and the
+slice's pin order equal the base's byte for byte. The base keeps release
+1.2's outline, pins and pin order by its plan, but this build's abstracts
+were not compared with release 1.2's. Release 1.3 is not yet declared, so
+the hand-off of release 1.2 is the latest released one. It comes from its
+release build, whose manifest names commit
 ``d37ae0d`` (run record Release 1.2 build). Against release 1.1, both
 abstracts and the slice's pin order are unchanged byte for byte, so a chip
 floorplan built on release 1.1 stands. Netlists, timing views, parasitics

@@ -147,4 +147,6 @@ commit ``6813820`` from an empty build folder, the four last rows, with
 setup at 833.3 ps. It built the base and revision B of both levels. Six
 runs read SIGNOFF PASS, and revision B of the top read SIGNOFF FAIL at both
 grades on a stale pending row alone, with every figure, the frozen check
-and the goals passing.
+and the goals passing. Judged again from commit ``d74aa4c``, which removes
+the row, both read SIGNOFF PASS on the same build. The build's hand-off
+step failed on a shell variable that commit ``c942291`` mends.
