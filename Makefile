@@ -229,9 +229,14 @@ slice-final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
 # slice views for the top
 # Each timing view is written in a session with its corner alone, from an SDC
 # without driving cells, which write_timing_model would count into every arc.
+# scan_en is left free there, so that the views carry the arcs of its pin,
+# which the top times in mode shift. The top's mode func holds it low itself.
+FREE_SCAN_EN := s/^set_case_analysis 0 \[get_ports {scan_en scan_mode}\]$$/set_case_analysis 0 [get_ports scan_mode]/
+
 $(SLICE_DIR)/pqd_slice.views.sdc: $(SLICE_FUNC_SDC)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< | sed '$(FREE_SCAN_EN)' > $@
+	grep -q '^set_case_analysis 0 \[get_ports scan_mode\]$$' $@
 
 SLICE_VIEW_STAGE ?= 6_final
 export VIEW_STAGE := $(SLICE_VIEW_STAGE)
@@ -551,7 +556,7 @@ clean-slice:
 # The slices are black boxes with the slice RTL's ports. slang still parses
 # the slice's units, so their files are read as well.
 TOP_RTL := $(addprefix rtl/,pqd_top.sv pqd_lane_queue.sv pqd_config_decoder.sv pqd_tap.sv \
-  pqd_bist_ctrl.sv pqd_reset_sync.sv pqd_sync.sv pqd_status_snapshot.sv pqd_tie.sv) $(SLICE_RTL)
+  pqd_bist_ctrl.sv pqd_reset_sync.sv pqd_port_reset_sync.sv pqd_sync.sv pqd_status_snapshot.sv pqd_tie.sv) $(SLICE_RTL)
 
 top-synth: $(TOP_DIR)/1_synth.v
 

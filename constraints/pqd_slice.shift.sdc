@@ -19,9 +19,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
-# mode shift holds scan_en and scan_mode high, so every scan flop takes its
-# scan input and every clock gate is open.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# mode shift holds scan_mode high, so every clock gate is open. scan_en is
+# timed as an input below, from the port to every scan flop's SE pin.
+set_case_analysis 1 [get_ports scan_mode]
 
 # port drivers and loads
 # Each input, the clock too, is driven as by a BUFx4 in the top, and each

@@ -19,7 +19,7 @@ set_timing_derate -late -net_delay 1.05
 # mode func holds scan_en and scan_mode low, so every scan flop takes its functional input, every
 # clock gate follows its enable and rst_n passes the reset synchronizer. The scan enable tree of
 # 6,000 pins is timed in mode shift at 5 ns, so the flow's repair need not build it for the core period
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # port electrical
 # each input is driven by a BUFx4 and each output drives a 2 fF receiver pin through 20 um of wire
@@ -44,12 +44,13 @@ set_input_delay {*}$outside -min 0 [get_ports tile_credit*]
 
 # scan ports
 # Both bounds are 0 here. Setup is false in this mode (below), and a hold check does not depend on
-# the period, so this one is the same as in mode shift and the flow, which reads this file, repairs it.
-set_input_delay {*}$outside 0 [get_ports scan_in*]
+# the period, so this one is the same as in mode shift and the flow, which reads this file and lifts
+# the case analysis for hold repair, repairs it.
+set_input_delay {*}$outside 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside 0 [get_ports scan_out*]
-# scan_in is static in mode func: with scan_en held low (case analysis above) no scan flop takes its
-# scan input, so setup from it is false here and is timed in mode shift
-set_false_path -setup -from [get_ports scan_in*]
+# scan_in and scan_en are static in mode func: with scan_en held low (case analysis above) no scan
+# flop takes its scan input, so setup from them is false here and is timed in mode shift
+set_false_path -setup -from [get_ports {scan_in* scan_en}]
 # scan_out is static in mode func: the tester samples it only while scan_en is high, which the case
 # analysis above excludes, so setup to it is false here and is timed in mode shift
 set_false_path -setup -to [get_ports scan_out*]
@@ -63,9 +64,10 @@ set_output_delay {*}$tap_outside -max 8000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # core reset
-# rst_n is asynchronous and enters only the first stage of the reset synchronizer. It arrives
-# at time zero, and the bound of one core period, clock latency aside, keeps its wire short
-set reset_first_stage [get_cells u_reset_sync/first_stage*]
+# rst_n is asynchronous and enters only the first stages of the reset synchronizer and of TREADY's
+# reset. It arrives at time zero, and the bound of one core period, clock latency aside, keeps its
+# wires short
+set reset_first_stage [get_cells {u_reset_sync/first_stage* u_port_reset_sync/first_stage*}]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stage
 # no hold check on the asynchronous reset input

@@ -11,9 +11,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # test inputs
-# mode shift holds scan_en and scan_mode high, so every scan flop takes its scan input, every clock
-# gate is open and rst_n bypasses the reset synchronizer
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# mode shift holds scan_mode high, so every clock gate is open and rst_n bypasses the reset
+# synchronizers. scan_en is timed as an input below, from the port to every scan flop's SE pin.
+set_case_analysis 1 [get_ports scan_mode]
 
 # port electrical
 # each input is driven by a BUFx4 and each output drives a 2 fF receiver pin through 20 um of wire
@@ -26,7 +26,7 @@ set outside [at_mean_arrival clk]
 # ports against the shift clock
 # every port but the TAP's is timed against clk, with 60% of the shift period outside; rst_n is
 # a synchronous input here, since scan_mode bypasses its synchronizer
-set shift_inputs [get_ports {rst_n s_axis_tdata* s_axis_tkeep* s_axis_tvalid s_axis_tlast s_axis_tuser* tile_credit* scan_in*}]
+set shift_inputs [get_ports {rst_n s_axis_tdata* s_axis_tkeep* s_axis_tvalid s_axis_tlast s_axis_tuser* tile_credit* scan_in* scan_en}]
 set shift_outputs [get_ports {s_axis_tready tile_data* tile_valid* scan_out*}]
 set shift_budget [expr {0.6 * 5000}]
 set_input_delay {*}$outside -max $shift_budget $shift_inputs
@@ -43,10 +43,10 @@ set_output_delay {*}$tap_outside -max 8000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # core reset
-# The synchronizer's first stage still samples rst_n, but scan_mode (case analysis above) selects
-# rst_n itself for rst_core_n, so the first stage's output reaches nothing in this mode. rst_n keeps
-# its setup check there against the shift clock, and hold is not checked on it
-set reset_first_stage [get_cells u_reset_sync/first_stage*]
+# The synchronizers' first stages still sample rst_n, but scan_mode (case analysis above) selects
+# rst_n itself for rst_core_n and rst_port_n, so their outputs reach nothing in this mode. rst_n
+# keeps its setup check into them against the shift clock, and hold is not checked there
+set reset_first_stage [get_cells {u_reset_sync/first_stage* u_port_reset_sync/first_stage*}]
 set_false_path -hold -from [get_ports rst_n] -to $reset_first_stage
 
 # TAP reset

@@ -185,9 +185,12 @@ timed with them needs no separate latency figure. The chip balances its own
 registers that face the block against the block's mean register arrival.
 Scan shift uses the same pin at 200 MHz.
 
-``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. It has a small
+``tck`` runs at 30 to 50 MHz and is asynchronous to ``clk``. It has a small
 tree of its own at the west end. The block holds every crossing between the
-two clocks (specification, section Clock-domain crossings).
+two clocks (specification, section Clock-domain crossings). The lower bound
+comes from the hold-off after a core reset (specification, section Request
+and acknowledge). Whenever a core reset can come while a BIST request is
+pending, ``tck`` must keep running until the request is answered.
 
 Port budgets
 ------------
@@ -265,9 +268,11 @@ In release 1.2, 40 ps was enough for all.
 Every input, ``clk`` and ``tck`` included, is timed with a
 ``BUFx4_ASAP7_75t_R`` driving it. Every output of the top drives 5.6 fF,
 which is a 2 fF receiver pin and 20 um of wire at 0.18 fF/um. In mode
-``func``, ``scan_en`` and ``scan_mode`` are held low by case analysis, and
-in mode ``shift`` both are held high. ``s_axis_tready`` leaves a register
-and does not depend on ``s_axis_tvalid``.
+``func``, ``scan_en`` and ``scan_mode`` are held low by case analysis. In
+mode ``shift`` only ``scan_mode`` is held high, and ``scan_en`` is timed
+like every other port, from the pin to the SE pin of every scan flop in the
+top and the slices. ``s_axis_tready`` leaves a register and does not depend
+on ``s_axis_tvalid``.
 
 The budgets are the same at both speed grades, since the fabric and the
 tensor array keep their own delays. At 1.2 GHz the block's side of each
@@ -383,7 +388,9 @@ In the testbench's BIST run, with the stream idle, TREADY stayed low for
 waiting in the block at the request lengthen the drain by the time they
 take to issue. A core reset during a run aborts it and sets the
 aborted bit. A TAP reset during a run lets it finish but clears
-MBIST_STATUS, so its result is lost and the run must be repeated.
+MBIST_STATUS and the request, and MBIST_CTRL then reads not busy. A request
+made while that run is still going is answered with its result, which
+covers all 32 banks, and no second run follows.
 
 Scan
 ----
@@ -403,13 +410,14 @@ captures a pattern through all 40. The order of flops on each chain is the
 one in the hand-off netlists, and no separate scan description is written.
 
 ``scan_en`` selects shift. ``scan_mode`` holds every clock gate open and
-makes ``rst_n`` reset the core directly, past its synchronizer, so the
+makes ``rst_n`` reset the core directly, past its synchronizers, so the
 tester drives ``rst_n`` as a synchronous reset in scan mode. Both are held
 low in functional mode. The TAP's registers and the synchronizers are not
-on the chains. The block is timed in two modes only, ``func`` and
-``shift`` (specification, section Modes). A capture cycle, with
-``scan_en`` low and ``scan_mode`` high, is timed by neither, so the tester
-applies it at the shift clock's period.
+on the chains. The block is timed in two modes, ``func`` and ``shift``
+(specification, section Modes). Mode ``shift`` holds ``scan_mode`` high and
+leaves ``scan_en`` free, so it times shift and capture cycles alike at the
+shift clock's period. Codebooks, layouts and staging are unknown after
+``scan_mode`` has been high, and must be loaded again.
 
 Supplies and bumps
 ------------------

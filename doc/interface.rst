@@ -36,7 +36,7 @@ Port               Dir   Width  Function
 ``tile_data``      out   2048   tile of slice ``k`` on bits ``256k+255`` to ``256k``
 ``tile_valid``     out   8      bit ``k`` marks a tile of slice ``k``
 ``tile_credit``    in    8      bit ``k`` returns one credit to slice ``k`` per cycle high
-``tck``            in    1      TAP clock, 50 MHz, asynchronous
+``tck``            in    1      TAP clock, 30 to 50 MHz, asynchronous
 ``tms``            in    1      TAP mode select, sampled on rising ``tck``
 ``tdi``            in    1      TAP data in, sampled on rising ``tck``
 ``tdo``            out   1      TAP data out, changes on falling ``tck``
@@ -44,14 +44,16 @@ Port               Dir   Width  Function
 ``scan_in``        in    40     scan chain inputs
 ``scan_out``       out   40     scan chain outputs
 ``scan_en``        in    1      scan shift enable
-``scan_mode``      in    1      scan test mode: clock gates open, reset synchronizer bypassed
+``scan_mode``      in    1      scan test mode: clock gates open, reset synchronizers bypassed
 =================  ====  =====  ==========================================================
 
 Chain ``k`` of slice ``s`` runs from ``scan_in[4s+k]`` to
 ``scan_out[4s+k]``. The top's own chains use ``scan_in[39:32]`` and
 ``scan_out[39:32]``. In functional mode ``scan_en`` and ``scan_mode`` are
-held low. ``tdo`` reads 0 outside the Shift-IR and Shift-DR states, since
-the chip's TAP multiplexer supplies the tri-state.
+held low. Codebooks, layouts and staging are unknown after ``scan_mode``
+has been high, and must be loaded again. ``tdo`` reads 0 outside the
+Shift-IR and Shift-DR states, since the chip's TAP multiplexer supplies the
+tri-state.
 
 Slice ports
 -----------
@@ -251,6 +253,8 @@ TAP
 
 The TAP is an IEEE 1149.1 state machine with a 4-bit instruction register.
 The IR captures ``4'b0001``. After a TAP reset IDCODE is selected.
+Test-Logic-Reset reached through ``tms`` selects IDCODE and leaves the
+request and MBIST_STATUS as they are.
 
 =========  ===============  =====  ===============================================
 IR         Register         Bits   Use
@@ -292,10 +296,11 @@ is high. The request then falls, and the core lowers its acknowledge.
 A TAP reset can only lower the request, so it never starts a run.
 
 A run starts only on a request that the core sees rise after its own reset.
-A request that is already high when a core reset ends is acknowledged at
-once as aborted. A core reset during a run, or while a request waits for the
-pipeline to drain, aborts it, and the request is then acknowledged as
-aborted.
+A request that is already high when a core reset ends is acknowledged as
+aborted 128 cycles after the core leaves reset. A core reset during a run,
+or while a request waits for the pipeline to drain, aborts it, and the
+request is then acknowledged as aborted. A request made while a run that a
+TAP reset left running is still going is answered with that run's result.
 
 MBIST_STATUS
 ~~~~~~~~~~~~
@@ -358,12 +363,17 @@ Reset          Minimum        Effect
 =============  =============  ============================================================
 
 ``rst_n`` passes a two-flop synchronizer, so the core sees each of its
-edges two or three cycles late. ``s_axis_tready`` falls at most four cycles
-after ``rst_n`` falls, and rises at least two and at most four cycles after
-``rst_n`` rises. A beat offered in the first cycle after ``rst_n`` rises
-therefore waits, and is accepted normally once ``s_axis_tready`` is high. ``tile_valid`` is low from
-at most 6 cycles after ``rst_n`` falls until a record accepted after the
-reset arrives. Tiles of records in flight when the reset began are lost.
+edges two or three cycles late. ``s_axis_tready`` is low at every edge at
+which the core is in reset. It is sampled low from the second rising edge
+of ``clk`` after ``rst_n`` falls, or the third when the stage that samples
+``rst_n`` for it goes metastable, and rises at least two and at most four
+cycles after ``rst_n`` rises. A beat offered in the first cycle after
+``rst_n`` rises therefore waits, and is accepted normally once
+``s_axis_tready`` is high. ``tile_valid`` is low from at most 6 cycles
+after ``rst_n`` falls until a record accepted after the reset arrives.
+Records in flight when the reset began are lost with their tiles, and so
+are the beats taken between the fall of ``rst_n`` and the fall of
+``s_axis_tready``.
 Codebook words already written stay written, staged layout words are not
 committed, and committed layouts stay.
 
@@ -391,8 +401,9 @@ configuration and records on different lanes       no order between slices; each
 BIST request during traffic                        records accepted before the request are decoded
                                                    and delivered before the start; none after
 core reset during a configuration packet           payload beats after the reset are malformed and
-                                                   dropped to TLAST; words before the reset stay
-                                                   written
+                                                   dropped to TLAST; words already written stay
+                                                   written; words still queued when the reset acts
+                                                   are lost
 core reset during a BIST run                       run aborted, reported as aborted; banks hold
                                                    partial March data
 TAP reset during a BIST run                        run continues to its end; MBIST_STATUS stays clear

@@ -96,8 +96,8 @@ nearest to the estimate. No logic is added to reach a size.
      - T3 and credit registers (2,056 + 8 flops) in the north strip
      - 3,000
    * - top
-     - ``pqd_reset_sync``, ``pqd_clock_gate``
-     - reset synchronizer and distribution, clock gates, buffers
+     - ``pqd_reset_sync``, ``pqd_port_reset_sync``, ``pqd_clock_gate``
+     - reset synchronizers and distribution, clock gates, buffers
      - 2,000
    * - top
      - total of its own
@@ -376,8 +376,9 @@ path, should the row-long busy wiring need one. A threshold of 3 would use
 all five places, and a threshold of 1 would drop TREADY at full rate, where
 each occupancy stays at 1.
 
-The occupancy counters, ``busy_q`` and ``tready_q`` take the core reset.
-The queue words take none.
+The occupancy counters, ``busy_q`` and ``tready_q`` take the core reset,
+and ``tready_q`` also the port's own reset stage (section Resets). The
+queue words take none.
 
 Lane count
 ----------
@@ -480,10 +481,17 @@ the TAP's synchronizer may still catch, and an abort answer written at once
 after the reset could then change the result register at the ``tck`` edge at
 which the TAP loads it. A request still high after a core reset is therefore
 answered as aborted only after a hold-off of 128 cycles from the end of the
-reset (114 ns, more than three ``tck`` periods and the request's
-synchronizer). If the TAP caught the cut acknowledge, it has lowered ``req``
-by then and no abort is written. A core reset also clears each slice's run, ``bist_done``
-and ``bist_fail``.
+reset. With a reset of the minimum 8 cycles, the abort answer is written
+about 136 cycles after the reset cut ``ack``, 113 ns at 1.2 GHz. The TAP
+loads MBIST_STATUS two or three ``tck`` edges after its synchronizer first
+samples ``ack``, so the load comes before that write as long as three
+``tck`` periods are shorter, which holds above about 27 MHz. The lowest
+``tck`` is therefore 30 MHz, which leaves 13 ns. If the TAP caught the cut
+acknowledge, it has lowered ``req`` by then and no abort is written. A
+``tck`` that stops after the synchronizer has caught ``ack`` can put the
+load on the write, so ``tck`` must keep running while a request is pending
+whenever a core reset can come in that time. A core reset also clears each
+slice's run, ``bist_done`` and ``bist_fail``.
 
 Drain
 ~~~~~
@@ -550,7 +558,14 @@ status counters, the BIST states and the snapshot acknowledge. Datapath
 registers, queue words, the layout table and staging take none.
 
 ``pqd_reset_sync`` samples ``rst_n`` in two plain flops and gives
-``rst_core_n``, which the top's control uses. The distribution then passes
+``rst_core_n``, which the top's control uses. ``pqd_port_reset_sync``
+samples ``rst_n`` in one more plain flop, beside ``tready_q`` at the row
+centre, and gives ``rst_port_n``, which clears ``tready_q`` at the edge at
+which ``rst_core_n`` falls. ``tready_q`` is thus the second stage of that
+synchronizer, and ``rst_core_n`` holds it low until the control leaves
+reset, so TREADY is low at every edge at which T1 and the decoder are in
+reset. Only a metastable first stage in the port's synchronizer alone can
+leave TREADY high one edge longer. The distribution then passes
 ``rst_dist_1`` at the row centre and ``rst_dist_2[k]`` beside slice
 ``k``'s south edge, which drives the slice's ``rst_n`` port. The slice
 registers it once more (``rst_q``) and uses that. The top's T3 register and
@@ -663,7 +678,8 @@ every multi-bit crossing is qualified by one.
    * - ``rst_n``
      - pin, ``clk``
      - reset synchronizer
-     - the raw reset reaches only ``pqd_reset_sync``
+     - the raw reset reaches only ``pqd_reset_sync`` and
+       ``pqd_port_reset_sync``, whose second stage is ``tready_q``
    * - ``trst_n``
      - pin, ``tck``
      - asynchronous clear
@@ -691,8 +707,8 @@ another only once a cluster.
 Each slice has four chains and the top eight, 40 in all. Chain ``k`` of
 slice ``s`` runs from ``scan_in[4s+k]`` to ``scan_out[4s+k]``, and the
 top's chains use bits 32 to 39. ``scan_en`` selects shift. ``scan_mode``
-holds every clock gate open and makes ``rst_core_n`` follow ``rst_n``
-directly, past the synchronizer. The TAP's registers and every
+holds every clock gate open and makes ``rst_core_n`` and ``rst_port_n``
+follow ``rst_n`` directly, past the synchronizers. The TAP's registers and every
 synchronizer flop stay off the chains, and no chain ends on a synchronizer.
 
 Chains are balanced to within 10% inside each level. The formats fix most
@@ -907,7 +923,9 @@ Their minimums are 0.
 Every input is driven by ``BUFx4_ASAP7_75t_R``. Every output of the top
 loads 5.6 fF (a 2 fF pin and 20 um of wire), and every output of the slice
 3 fF. The views of the slice are written from an SDC without a driving
-cell on ``clk``, one corner a session. Every top port is registered in the
+cell on ``clk``, one corner a session, and with ``scan_en`` free, so that
+they carry the arcs of the slice's ``scan_en`` pin for the top's mode
+``shift``. Every top port is registered in the
 top and every slice port in the slice, so a partition path runs from flop
 to wire to flop, and the slice keeps 40% of the period for its side of it.
 
@@ -1231,8 +1249,8 @@ Modes
    * - shift
      - 5 ns
      - 20 ns
-     - ``scan_en`` and ``scan_mode`` high
-     - scan shift at 200 MHz
+     - ``scan_mode`` high
+     - scan shift and capture at 200 MHz
 
 RTL freeze
 ----------
@@ -1241,11 +1259,14 @@ The RTL was frozen at commit ``57ba397``. The first runs of both levels to
 GDS and their full sign-off runs called for no change to it, since every
 miss they showed lies in the clock trees, the floorplan or the repair. A
 later change to ``rtl/`` needs a reason from a report, a review or a
-failing test, and is made as an ECO. Release 1.3's base changes it once,
-to put the IDCODE version field on tie cells for metal-only changes
-(section Spare cells and metal-only changes). The function is that of the
-frozen RTL, and the locked bench passes on it. A revision's RTL is a patch
-in ``eco/``, so ``rtl/`` stays the base's.
+failing test, and is made as an ECO or in a new run of both levels.
+Release 1.3's base changes it in two places, each in a new run of both
+levels. It puts the IDCODE version field on tie cells for metal-only
+changes (section Spare cells and metal-only changes), and it gives TREADY a
+reset stage of its own, so that TREADY is low at every edge at which the
+control behind it is in reset (section Resets), which the locked bench
+checks. A revision's RTL is a patch in ``eco/``, so ``rtl/`` stays the
+base's.
 
 The outline that the slice's utilization gives joins the limits at this
 point. The slice die is 54 um by 216 um (11,664 um2), which holds the

@@ -715,8 +715,8 @@ module pqd_tb;
     sample_edge = cycle + 1;
     t = edge_time;
     if (monitor_on) begin
-      if (t > reset_fall_time + 4.0 * period_ns + 0.001 && t < reset_rise_time + 2.0 * period_ns - 0.001 && s_axis_tready)
-        fail("s_axis_tready high in core reset (the reset table allows at most four cycles after rst_n falls and needs two after it rises)");
+      if (t > reset_fall_time + 1.0 * period_ns + 0.001 && t < reset_rise_time + 2.0 * period_ns - 0.001 && s_axis_tready)
+        fail("s_axis_tready high in core reset (the core is in reset from the second edge after rst_n falls, and TREADY needs two edges after rst_n rises)");
       if (rst_n && t >= reset_rise_time && s_axis_tready)
         ready_seen_since_rise = 1'b1;
       if (rst_n && !ready_rise_checked && t > reset_rise_time + 4.0 * period_ns + 0.001) begin

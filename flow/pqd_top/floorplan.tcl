@@ -248,12 +248,14 @@ foreach term [$block getBTerms] {
 set strip_registers [sort_by_name $strip_registers]
 add_region north_strip [list 0 $strip_bottom $die_width $strip_top] $strip_registers
 
-# configuration decoder at the row centre
-# it broadcasts each beat's push to all eight lane queues within the cycle, so it sits in the
-# middle channel's column; left alone, placement drew it west to the header's lane
+# configuration decoder and TREADY's reset stage at the row centre
+# The decoder broadcasts each beat's push to all eight lane queues within the cycle, so it sits in
+# the middle channel's column; left alone, placement drew it west to the header's lane. The reset
+# stage samples rst_n for TREADY, which leaves at the centre, and is kept beside it so that the
+# stage keeps most of the cycle to settle.
 set decoder_half_width 15.0
 add_region decoder [list [expr {$centre - $decoder_half_width}] $spine_bottom \
-  [expr {$centre + $decoder_half_width}] $spine_top] [instances_named {u_config_decoder/*}]
+  [expr {$centre + $decoder_half_width}] $spine_top] [instances_named {u_config_decoder/* u_port_reset_sync/*}]
 
 # TAP, BIST control, status snapshot and reset synchronizer at the west end
 # low in the spine, so that lane 0's queue keeps the spine's upper part under its slice

@@ -118,7 +118,8 @@ top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 # alone and an SDC without driving cells.
 $(TOP_DIR)/pqd_top.views.sdc: $(TOP_FUNC_SDC)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< | sed '$(FREE_SCAN_EN)' > $@
+	grep -q '^set_case_analysis 0 \[get_ports scan_mode\]$$' $@
 
 $(TOP_DIR)/pqd_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/pqd_top.views.sdc $(SLICE_DIR)/pqd_slice_%.lib flow/pqd_top/views.tcl
 	$(call timed,CORNERS=$(corner_$*) VIEWS_SDC=$(TOP_DIR)/pqd_top.views.sdc SLICE_DIR=$(SLICE_DIR) \

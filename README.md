@@ -113,6 +113,13 @@ lists and the changed mask layers.
 
 Open:
 
+- The base now gives TREADY a reset stage of its own, so that TREADY is
+  low at every edge at which the control behind it is in reset, and times
+  `scan_en` in mode `shift` at both levels, with the slice's views carrying
+  its arcs. Both levels and both revisions are being built and signed off
+  again from that RTL and those constraints. Until then the table's
+  release 1.3 figures come from the candidate build, which has neither.
+
 - Release 1.3 is not declared. Its candidate build read SIGNOFF FAIL for
   revision B of the top at both grades on the stale pending row alone
   (see above), and its `make handoff-signoff` failed on a shell variable
