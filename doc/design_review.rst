@@ -10,7 +10,9 @@ Rows R1 to R11 come from the review of the plan, R12 to R17 from the review
 of its fixes, and R18 and R19 were found while the specification was
 written. Rows E1 to E5 come from the review of the plan for release 1.3,
 its spare cells and revision B in metal only, and each was fixed in that
-plan before work on it began.
+plan before work on it began. Rows D1 and D2 were found in release 1.3's
+base after its candidate build, and were fixed in a new run of both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +245,22 @@ plan before work on it began.
        are not dont_touch.
      - spare list with the flops' clock nets, clock figures across the
        hierarchy
+   * - D1
+     - With TVALID high through a core reset, ``tready_q`` took the core
+       reset at the same edge as T1's accept flag. TREADY was therefore
+       high at the first edge at which T1 and the decoder were in reset,
+       and the beat taken there was dropped.
+     - high
+     - TREADY takes a reset stage of its own beside it, which clears
+       ``tready_q`` one edge ahead of the core's control (section Resets).
+     - ``+test=core_reset``, ``+test=resets``, ``+test=bist``
+   * - D2
+     - Both modes held ``scan_en`` by case analysis, so no path from the
+       ``scan_en`` pin to an SE pin was timed in either mode, and the
+       slice's views carried no arc of its ``scan_en`` pin.
+     - medium
+     - Mode ``shift`` holds only ``scan_mode``, and ``scan_en`` has the
+       shift budget at both levels. The slice's views are written with
+       ``scan_en`` free (section Timing budgets).
+     - sign-off timing of mode ``shift`` at both levels, the ``scan_en``
+       paths of ``make figures``

@@ -642,8 +642,10 @@ Hand-off
    * - Liberty
      - top, slice
      - SS, TT and FF, each written in a session with that corner alone,
-       from constraints without driving cells. Their arcs do not depend on
-       the period, so the same views serve both speed grades.
+       from the constraints of mode ``func`` without driving cells and
+       with ``scan_en`` free, so that they carry its arcs for mode
+       ``shift``. Their arcs do not depend on the period, so the same
+       views serve both speed grades.
    * - SPEF
      - top, slice
      - the parasitics that each Liberty view was written from

@@ -558,19 +558,23 @@ status counters, the BIST states and the snapshot acknowledge. Datapath
 registers, queue words, the layout table and staging take none.
 
 ``pqd_reset_sync`` samples ``rst_n`` in two plain flops and gives
-``rst_core_n``, which the top's control uses. ``pqd_port_reset_sync``
-samples ``rst_n`` in one more plain flop, beside ``tready_q`` at the row
-centre, and gives ``rst_port_n``, which clears ``tready_q`` at the edge at
-which ``rst_core_n`` falls. ``tready_q`` is thus the second stage of that
-synchronizer, and ``rst_core_n`` holds it low until the control leaves
-reset, so TREADY is low at every edge at which T1 and the decoder are in
-reset. Only a metastable first stage in the port's synchronizer alone can
-leave TREADY high one edge longer. The distribution then passes
+``rst_core_n``, which the top's control uses. The distribution then passes
 ``rst_dist_1`` at the row centre and ``rst_dist_2[k]`` beside slice
 ``k``'s south edge, which drives the slice's ``rst_n`` port. The slice
 registers it once more (``rst_q``) and uses that. The top's T3 register and
 credit register of lane ``k`` take ``rst_dist_2[k]``, so they are reset one
 stage ahead of their slice.
+
+TREADY has a reset stage of its own. ``pqd_port_reset_sync`` samples
+``rst_n`` in one more plain flop, beside ``tready_q`` at the row centre,
+and gives ``rst_port_n``, which clears ``tready_q`` at the edge at which
+``rst_core_n`` falls. ``tready_q`` is thus the second stage of that
+synchronizer, and ``rst_core_n`` holds it low until the control leaves
+reset, so TREADY is low at every edge at which T1 and the decoder are in
+reset. A metastable first stage in the port's synchronizer can leave
+TREADY high one edge longer. The slice needs no such stage, since its
+``rec_ready`` register reads the slice's ``rst_n`` directly and falls one
+edge before ``rst_q``.
 
 .. list-table::
    :header-rows: 1

@@ -115,6 +115,13 @@ clock_period() {
     else
       echo "${session/_/ }  FAIL  no figures, see $sessions/$session.log"
     fi
+    if [[ $session == shift_* ]]; then
+      if [ -s "$sessions/$session.scan_en.summary.txt" ]; then
+        cat "$sessions/$session.scan_en.summary.txt"
+      else
+        echo "${session/_/ }  FAIL  no scan_en paths, see $sessions/$session.log"
+      fi
+    fi
   done
 } >"$figures/flat_timing.txt"
 

@@ -406,6 +406,43 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $ses
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $session.paths.txt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $session.paths.txt
 
+# scan enable
+# Mode shift times scan_en like any other input. Its worst paths into the
+# scan flops of the top and of the slices are listed apart, and a mode
+# shift in which it reaches no scan flop fails.
+if {$mode eq "shift"} {
+  set scan_enable_pins [dict create top {} slices {}]
+  foreach cell [all_registers] {
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    set level [expr {[string match u_slice_* [get_full_name $cell]] ? "slices" : "top"}]
+    dict lappend scan_enable_pins $level [get_pins [get_full_name $cell]/SE]
+  }
+  set scan_enable_lines {}
+  foreach level {top slices} {
+    set pins [dict get $scan_enable_pins $level]
+    set line [format "%-5s %-2s  scan_en to the %-6s %5d SE pins" $mode_label $corner_code $level [llength $pins]]
+    foreach kind {max min} label {setup hold} {
+      set paths [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $pins] || ![llength $paths]} {
+        stop "scan_en has no $label path to the $level's scan flops in mode $mode"
+      }
+      set path [lindex $paths 0]
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$slack < 0} {
+        set verdict FAIL
+      }
+      append line [format "  %s %8.1f ps at %s" $label $slack [get_full_name [get_property $path endpoint]]]
+    }
+    lappend scan_enable_lines $line
+    report_checks -from [get_ports scan_en] -to $pins -path_delay max -digits 1 >> $session.scan_en.txt
+    report_checks -from [get_ports scan_en] -to $pins -path_delay min -digits 1 >> $session.scan_en.txt
+  }
+  set file [open $session.scan_en.summary.txt w]
+  puts $file [join $scan_enable_lines \n]
+  close $file
+  puts [join $scan_enable_lines \n]
+}
+
 set clock_verdict pass
 # No clock arrival depends on the period, so the clock figures are taken at
 # the 1.125 GHz grade alone.
