@@ -6,6 +6,7 @@ read_db $::env(IN_DIR)/3_2_place_gp.odb
 prepare_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $::env(FUNC_SDC)
+set block [ord::get_db_block]
 
 estimate_parasitics -placement
 
@@ -15,6 +16,60 @@ estimate_parasitics -placement
 # are buffered and their fanout trees built.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
+
+# scan enable tree
+# Left to repair_design, the SE pins hang on one chain of load buffers, about
+# 1.9 ns at SS, which leaves the top no time for its own scan_en wiring in
+# mode shift. The pins are split by location into groups of 32 under a leaf
+# buffer each, and the leaf buffers into groups of 16 under a branch buffer,
+# so that every SE pin is three buffers from the port.
+proc by_location {a b} {
+  lassign [[$a getInst] getLocation] ax ay
+  lassign [[$b getInst] getLocation] bx by
+  if {$ay != $by} {
+    return [expr {$ay < $by ? -1 : 1}]
+  }
+  if {$ax != $bx} {
+    return [expr {$ax < $bx ? -1 : 1}]
+  }
+  return [string compare [[$a getInst] getName] [[$b getInst] getName]]
+}
+
+proc split_loads {net size master prefix} {
+  set block [ord::get_db_block]
+  set loads [lsort -command by_location [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]]
+  set count 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+    set name ${prefix}_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr count
+  }
+  return $count
+}
+
+set scan_enable_net [[[lindex [lmap inst [$block getInsts] {
+  if {![string match ${scan_master}_ASAP7_75t_* [[$inst getMaster] getName]]} continue
+  set inst
+}] 0] findITerm SE] getNet]
+set leaves [split_loads $scan_enable_net 32 BUFx6f_ASAP7_75t_R scan_enable_leaf]
+set branches [split_loads $scan_enable_net 16 BUFx12f_ASAP7_75t_R scan_enable_branch]
+puts "scan enable tree: $branches branch buffers, $leaves leaf buffers"
+
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
@@ -26,7 +81,6 @@ repair_timing -setup -repair_tns 100
 # spare cells
 # They go in after global placement, so that the outline, sized from the
 # synthesized cells, and the pins stay as they were without them.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set bank_west [$core xMax]
 set bank_top [$core yMin]
