@@ -712,7 +712,12 @@ Each slice has four chains and the top eight, 40 in all. Chain ``k`` of
 slice ``s`` runs from ``scan_in[4s+k]`` to ``scan_out[4s+k]``, and the
 top's chains use bits 32 to 39. ``scan_en`` selects shift. ``scan_mode``
 holds every clock gate open and makes ``rst_core_n`` and ``rst_port_n``
-follow ``rst_n`` directly, past the synchronizers. The TAP's registers and every
+follow ``rst_n`` directly, past the synchronizers. In the slice,
+``scan_en`` reaches every SE pin through three buffers, a branch buffer
+for each sixteen leaf buffers and a leaf buffer for each 32 SE pins, both
+grouped by location. The top's fanout limit of 24 gives its own SE pins a
+tree as well. Mode ``shift`` times both levels' trees at the shift
+budget (section Timing budgets). The TAP's registers and every
 synchronizer flop stay off the chains, and no chain ends on a synchronizer.
 
 Chains are balanced to within 10% inside each level. The formats fix most

@@ -22,10 +22,11 @@ route_fix_begin
 # clock slew
 # The tree stage sizes the gate level for arrival alone, and on the routed
 # wires a small gate can drive its cluster over sign-off's 60 ps at TT. The
-# worst such cluster reads 69.7 ps at TT and 102.6 ps at SS, so 88 ps at SS
-# stands for the limit. A gate or buffer over it takes the weakest larger
+# session holds no TT view, so a slew at SS stands for the limit. Over the
+# clusters within 5 ps of it, SS reads 1.37 to 1.47 times TT, so 82 ps at SS
+# stands for 60 ps at TT. A gate or buffer over it takes the weakest larger
 # size of its list that meets it, or the strongest.
-set slew_limit 88.0
+set slew_limit 82.0
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
