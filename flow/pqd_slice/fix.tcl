@@ -9,6 +9,18 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 read_spef $::env(IN_DIR)/5_3_eco.after.spef
 
+# scan enable tree nets
+# The place stage gives each tree net its buffer's name, which a Verilog
+# netlist cannot hold beside the buffer, so each net takes the suffix _net
+# here. Wires and connections stay as they are.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^scan_enable_(leaf|branch)_\d+$} [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[$net getName] eq [$inst getName]} {
+    $net rename [$inst getName]_net
+  }
+}
+
 # The resizer marks a resized cell's nets for the global router, which
 # crashes (signal 11 in addDirtyNet) unless it has routed in the session.
 # Its routes serve nothing else here, since the timing reads the SPEF.
@@ -42,6 +54,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts [format "clock slew: %s from %s to %s, %.1f ps at its pins, %.1f ps before" [$inst getName] $master \
     [[$inst getMaster] getName] [sink_slew $inst] $before]
 }
+
+# test nets
+# scan_en and scan_mode are constants under case analysis, so no repair
+# since placement has looked at their nets, while sign-off checks their slew
+# in both modes. On the extracted wires they are freed and repaired with the
+# slow drivers' margin of 10%.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 repair_after_route
 
