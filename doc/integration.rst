@@ -205,13 +205,13 @@ at the block's mean arrival.
 With those minimums the stream and credit inputs carry most of the top's
 hold buffers. The top repairs hold once, after its ECO stage has balanced
 the tree on extracted wires, with a margin of 12 ps. Before that repair
-the worst stream input reads -30.4 ps of hold slack at FF and the worst
-credit input -27.4 ps (``make input-hold`` on the candidate build of
-release 1.3, run record Release 1.3 candidate build). A chip that
-guarantees 40 ps of minimum delay outside these ports, counted from the
-same mean arrival, would leave all but three stream inputs above that
-margin without a hold buffer, and 60 ps would leave every one of them.
-In release 1.2, 40 ps was enough for all.
+the worst stream input reads -14.4 ps of hold slack at FF and the worst
+credit input -9.2 ps (``make input-hold`` on the build of commit
+``db71f6c``, run record TREADY reset and scan enable timing). A chip that
+guarantees 20 ps of minimum delay outside these ports, counted from the
+same mean arrival, would leave all but 62 stream inputs and one credit
+input above that margin without a hold buffer, and 40 ps would leave
+every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -682,17 +682,17 @@ records (*Runs*).
 From release 1.3 the hand-off is revision B's (``make handoff``), with each
 level's spare list and the top's list of changed mask layers. The base's
 views are written by the same targets into the base's build folders, and
-``make handoff HANDOFF_REVISION=`` hands off the base instead. The
-candidate build of release 1.3 wrote revision B's views from commit
-``6813820``, and ``make handoff-signoff`` from commit ``c942291`` added the
-sign-off results, so the manifest names that commit (run record Release
-1.3 candidate build). Its slice abstract, the top's abstract and the
-slice's pin order equal the base's byte for byte. The base keeps release
-1.2's outline, pins and pin order by its plan, but this build's abstracts
-were not compared with release 1.2's. Release 1.3 is not yet declared, so
-the hand-off of release 1.2 is the latest released one. It comes from its
-release build, whose manifest names commit
-``d37ae0d`` (run record Release 1.2 build). Against release 1.1, both
+``make handoff HANDOFF_REVISION=`` hands off the base instead. The build
+of commit ``db71f6c`` wrote revision B's views and added the sign-off
+results (run record TREADY reset and scan enable timing). Its timing views
+carry the arcs of ``scan_en``, which earlier views lacked, and its top
+misses hold at FF on one stream input by 0.57 ps. The slice abstract, the
+top's abstract and the slice's pin order keep release 1.2's outline, pins
+and pin order by the plan, but this build's abstracts were not compared
+with earlier ones. Release 1.3 is not yet declared, so the hand-off of
+release 1.2 is the latest released one. It comes from its release build,
+whose manifest names commit ``d37ae0d`` (run record Release 1.2 build).
+Against release 1.1, both
 abstracts and the slice's pin order are unchanged byte for byte, so a chip
 floorplan built on release 1.1 stands. Netlists, timing views, parasitics
 and GDS of both levels are new, and the same views serve both speed

@@ -46,8 +46,18 @@ cell, which a development build had missed (run records Base with spare
 cells and Revision B in metal only). Commit ``d74aa4c`` removes the row,
 and from it both variants of revision B of the top read SIGNOFF PASS on
 the same build. The build's hand-off step failed on a shell variable,
-which commit ``c942291`` mends. Release 1.3 is declared once one clean
-build reads SIGNOFF PASS for all eight variants.
+which commit ``c942291`` mends.
+
+The base then took two changes in a new run of both levels. TREADY has a
+reset stage of its own, so that it is low at every edge at which the
+control behind it is in reset, which the locked testbench now checks, and
+``scan_en`` is timed in mode ``shift`` at both levels, with a scan enable
+tree in the slice and its arcs in the slice's views. One build of commit
+``db71f6c`` signed off all eight variants again (run record TREADY reset
+and scan enable timing). Every slice variant read SIGNOFF PASS, and every
+top variant missed hold at FF by 0.57 ps on one stream input, which
+``signoff/pending`` lists. Release 1.3 is declared once one clean build
+reads SIGNOFF PASS for all eight variants.
 
 Against release 1.2 the base holds 465 more cells in each slice and 304
 more in the top, with the spares and the repair that came with them. The

@@ -812,9 +812,10 @@ and the reroute moves slack by more than its margins on a few long paths,
 such as a bank's write data, whose clock arrives late through the bank's
 own clock buffer. A fix stage therefore follows at both levels. On the
 final extraction it upsizes a clock gate or cluster buffer whose pins read
-over 88 ps at SS (the slice's worst cluster read 69.7 ps at TT and 102.6 ps
-at SS, against the limit of 60 ps at TT), and repairs setup with a margin
-of 2 ps and hold with 5 ps. Only the nets that these repairs touch are
+over 82 ps at SS (over the slice's clusters within 5 ps of the limit of
+60 ps at TT, SS reads 1.37 to 1.47 times TT), and repairs setup with a
+margin of 2 ps and hold with 5 ps. In the slice it also repairs the slew
+of the test nets, which case analysis hides from every other repair. Only the nets that these repairs touch are
 routed again, with every other net's wiring held as in a metal-only change
 (section Spare cells and metal-only changes). A held net that a new cell's
 pin runs into is released for one more pass.

@@ -46,6 +46,14 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    GDS, sign-off     +6.8     0        +9.2      0         0      3,510      797      Release 1.3 candidate build
 ``pqd_slice``  GDS, sign-off     +0.8     0        +6.9      0         0      3,123      402      Release 1.3 candidate build, revision B
 ``pqd_top``    GDS, sign-off     +6.8     0        +9.2      0         0      3,510      797      Release 1.3 candidate build, revision B
+``pqd_slice``  GDS, part of      +0.6     0        +7.8      0         0      3,098               TREADY reset and scan enable timing,
+               sign-off                                                                           commit ``838f3e8``
+``pqd_slice``  GDS, sign-off     +0.6     0        +7.8      0         0      3,098      338      TREADY reset and scan enable timing
+``pqd_top``    GDS, sign-off     +20.2    0        -0.6      0         0      3,509      736      TREADY reset and scan enable timing
+``pqd_slice``  GDS, sign-off     +0.8     0        +7.8      0         0      3,098      338      TREADY reset and scan enable timing,
+                                                                                                  revision B
+``pqd_top``    GDS, sign-off     +20.2    0        -0.6      0         0      3,509      736      TREADY reset and scan enable timing,
+                                                                                                  revision B
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -150,3 +158,11 @@ grades on a stale pending row alone, with every figure, the frozen check
 and the goals passing. Judged again from commit ``d74aa4c``, which removes
 the row, both read SIGNOFF PASS on the same build. The build's hand-off
 step failed on a shell variable that commit ``c942291`` mends.
+
+The record TREADY reset and scan enable timing holds the build of commit
+``db71f6c``, the rows after the candidate build's, with setup at 833.3 ps.
+Its first row is the slice's sign-off on commit ``838f3e8``, whose netlist
+checks stopped on a net and a cell of one name and whose ``scan_mode`` net
+read 325.5 ps of slew at FF. In the build, every slice variant
+read SIGNOFF PASS, and every top variant missed hold at FF by 0.57 ps on
+one stream input. It is not a clean build.
