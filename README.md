@@ -29,8 +29,9 @@ in mode `shift` at both levels, with a scan enable tree in the slice. One
 levels and ran signoff on all eight variants (run record TREADY reset and
 scan enable timing). Every slice variant read SIGNOFF PASS. Every top
 variant missed hold at FF by 0.57 ps on one endpoint, a stream input into
-T1, and nothing else, and `signoff/pending` lists it. Release 1.3 is not declared,
-since no clean build of one commit has read SIGNOFF PASS for all eight.
+T1, and nothing else, and `signoff/pending` lists it. Release 1.3 is not
+declared, since no clean build of one commit has read SIGNOFF PASS for all
+eight.
 
 ## Releases
 
@@ -52,8 +53,9 @@ whose inputs had not changed since earlier commits (run record TREADY
 reset and scan enable timing). A pair of figures gives the 1.125 GHz grade
 before the 1.2 GHz grade. Figures that do not depend on the period stand
 once, since each revision has one layout for both grades. The function
-checks come from `make ci` on a clean checkout of commit `14ae86d`
-("15 passed, 0 failed"), whose RTL, bench and constraints are the build's.
+checks come from `make ci` on clean checkouts of commit `14ae86d`, whose
+RTL, bench and constraints are the build's, and of commit `1dd1191`
+("15 passed, 0 failed" each).
 
 | target | limit | release 1.2 | release 1.3 base | release 1.3 revision B | source |
 |---|---|---|---|---|---|
@@ -63,7 +65,7 @@ checks come from `make ci` on a clean checkout of commit `14ae86d`
 | slice timing, signoff | not negative | setup +33.4 / +8.5 ps (func SS), hold +9.6 ps (FF) | setup +22.9 / +0.6 ps, +1,478.0 ps (shift SS); hold +7.8 ps | setup +23.0 / +0.8 ps, +1,478.0 ps; hold +7.8 ps | slice sign-off runs |
 | top timing, signoff | not negative | setup +72.4 / +16.9 ps (func SS), +676.6 ps (shift SS); hold +4.0 ps (FF, both modes) | setup +75.8 / +20.2 ps, +661.6 ps; hold -0.6 ps, one endpoint, open | same as the base, shift +661.5 ps | top sign-off runs |
 | flat timing across the hierarchy | not negative | func: setup +64.0 / +8.5 ps at SS, hold +4.0 ps at FF (+11.8 ps at SS); shift: setup +676.6 ps, hold +4.0 ps | func: setup +75.8 / +20.2 ps, hold -0.6 ps (+6.1 ps at SS); shift: setup +661.6 ps, hold -0.6 ps, the same endpoint, open | same as the base | `make figures` |
-| `scan_en` in mode shift, flat | not negative | not timed | top's 5,973 SE pins: setup +829.9 ps, hold +42.0 ps; the slices' 20,488: setup +741.4 ps, hold +191.8 ps | same | `make figures` |
+| `scan_en` in mode shift, flat, setup at SS and hold at FF | not negative | not timed | top's 5,973 SE pins: setup +829.9 ps, hold +42.0 ps; the slices' 20,488: setup +741.4 ps, hold +191.8 ps | same | `make figures` |
 | insertion across the hierarchy at SS | at most 595 ps | 572.8 ps | 564.8 ps | 564.8 ps | `make figures` |
 | skew across the hierarchy at SS | at most 100 ps | 80.8 ps (76.3 ps at FF) | 68.2 ps (66.3 ps at FF) | same | `make figures` |
 | port registers from their level's mean at SS | 40 ps (signoff 5% of the period) | top 24.6 ps, slice 18.4 ps | top 30.9 ps, slice 23.9 ps | same | `make figures` |
