@@ -296,6 +296,11 @@ The slice has no stall. S1 issues a record only when the credit counter is
 above zero, so a record that issues always leaves. S1 issues nothing while
 the slice's BIST runs.
 
+The revision B bench's ``+test=config_behind_stall`` holds every receiver,
+so that a record waits for a credit at the head of each input buffer while
+a codebook, layout or record word waits in the skid entry with a word of
+another kind offered behind it.
+
 Credits
 -------
 

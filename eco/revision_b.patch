@@ -67,15 +67,16 @@
            last_latency[k] = model.tile(k, tile_data[256*k +: 256], sample_edge);
          end
          // a held receiver frees only the places granted to it
-@@ -1250,6 +1261,7 @@
+@@ -1250,6 +1261,8 @@
        "bist": return 65000.0;
        "malformed": return 30000.0;
        "bist_fault": return 15000.0;
 +      "credit_share": return 9000.0;
++      "config_behind_stall": return 2000.0;
        default: return 1000.0;
      endcase
    endfunction
-@@ -1696,7 +1708,7 @@
+@@ -1696,7 +1709,7 @@
      join
      wait_cycles(150);
  
@@ -84,7 +85,7 @@
      credits_in_reset = 1'b1;
      core_reset_pulse(8, random_phase());
      credits_in_reset = 1'b0;
-@@ -2159,6 +2171,70 @@
+@@ -2159,6 +2172,177 @@
      bist_full_run(low_cycles);
    endtask
  
@@ -152,10 +153,117 @@
 +    end
 +  endtask
 +
++  // records on every lane that read one codeword of a bank under one layout
++  task automatic send_reader(input int bank, input int address, input int layout);
++    stim.set_lanes_random();
++    stim.set_lanes_field(8 * bank, 8, address);
++    stim.set_lanes_field(54, 2, layout);
++    send_lane_records(1'b0);
++  endtask
++
++  // a word waiting in the skid entry with a word of another kind offered behind it
++  // Every receiver is held, so each slice spends its credits and its next record waits at
++  // the head of the input buffer while the word after it fills the skid entry. A layout
++  // word can wait there ahead of another kind only when its packet is cut after word 0.
++  task automatic test_config_behind_stall();
++    string pair_name [5];
++    longint start_tiles [SLICES];
++    longint delivered;
++    int records;
++    int bank;
++    int address;
++    int layout;
++    power_up();
++    load_config(16);
++    set_delays(1, 1);
++    gap_percent = 0;
++    pair_name = '{"codebook word in the skid entry, record behind it",
++                  "codebook word in the skid entry, layout packet behind it",
++                  "record in the skid entry, codebook word behind it",
++                  "record in the skid entry, layout packet behind it",
++                  "layout word of a cut packet in the skid entry, record behind it"};
++    for (int pair = 0; pair < 5; pair++) begin
++      bank = pair % 4;
++      address = $urandom % 16;
++      layout = (pair + 1) % 4;
++      for (int k = 0; k < SLICES; k++) begin
++        start_tiles[k] = tiles_received[k];
++        receiver_hold[k] = 1'b1;
++      end
++
++      // every credit spent, and one record more that waits
++      repeat (PLACES + 1)
++        send_record_beat(1'b0);
++      records = PLACES + 1;
++
++      fork
++        begin
++          case (pair)
++            0: begin
++              stim.fill_codewords(1);
++              send_config(1, 8'hFF, bank, address, 1);
++              send_reader(bank, address, layout);
++              records += 1;
++            end
++            1: begin
++              stim.fill_codewords(1);
++              send_config(1, 8'hFF, bank, address, 1);
++              stim.fill_layout(pair);
++              send_config(2, 8'hFF, layout, 0, 4);
++              send_reader(bank, address, layout);
++              records += 1;
++            end
++            2: begin
++              send_reader(bank, address, layout);
++              stim.fill_codewords(1);
++              send_config(1, 8'hFF, bank, address, 1);
++              send_reader(bank, address, layout);
++              records += 2;
++            end
++            3: begin
++              send_reader(bank, address, layout);
++              stim.fill_layout(pair);
++              send_config(2, 8'hFF, layout, 0, 4);
++              send_reader(bank, address, layout);
++              records += 2;
++            end
++            default: begin
++              stim.fill_layout(pair);
++              send_header(header_word(2, 8'hFF, layout, 0, 4), 8'hFF, 1'b0);
++              send_payload(0, 8'hFF, 1'b0);
++              send_payload(1, 8'hFF, 1'b1);
++              send_reader(bank, address, layout);
++              records += 1;
++            end
++          endcase
++        end
++        begin
++          wait_cycles(30);
++          for (int k = 0; k < SLICES; k++) begin
++            delivered = tiles_received[k] - start_tiles[k];
++            if (delivered != PLACES)
++              fail($sformatf("%s: slice %0d delivered %0d tiles before its receiver returned a credit, its %0d credits allow exactly %0d",
++                             pair_name[pair], k, delivered, PLACES, PLACES));
++            receiver_hold[k] = 1'b0;
++          end
++        end
++      join
++      drain(500);
++
++      // one tile for each record
++      for (int k = 0; k < SLICES; k++) begin
++        delivered = tiles_received[k] - start_tiles[k];
++        if (delivered != records)
++          fail($sformatf("%s: slice %0d delivered %0d tiles for %0d records", pair_name[pair], k, delivered, records));
++      end
++      $display("%s: %s, %0d tiles a slice", test_name, pair_name[pair], records);
++    end
++  endtask
++
    // one packet of the background load, malformed or not, always closed by TLAST
    task automatic send_status_noise();
      int pick;
-@@ -2392,6 +2468,8 @@
+@@ -2392,6 +2576,8 @@
      tck_fall_time = 0.0;
      reset_fall_time = 0.0;
      reset_rise_time = 1.0e18;
@@ -164,11 +272,12 @@
      ready_seen_since_rise = 1'b0;
      ready_rise_checked = 1'b0;
      for (int k = 0; k < SLICES; k++) begin
-@@ -2443,6 +2521,7 @@
+@@ -2443,6 +2629,8 @@
        "bist": test_bist();
        "malformed": test_malformed();
        "bist_fault": test_bist_fault();
 +      "credit_share": test_credit_share();
++      "config_behind_stall": test_config_behind_stall();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_test();
