@@ -55,8 +55,7 @@
       "+test=decode +seed=2",
       "+test=decode +seed=3",
       "+test=bist_fault +bank_fault=6,3,156,4,0",
-      "+test=credit_share",
-      "+test=config_behind_stall"
+      "+test=credit_share +then=config_behind_stall"
     ],
     "instance": "dut.u_slice_0"
   },

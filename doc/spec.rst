@@ -299,7 +299,9 @@ the slice's BIST runs.
 The revision B bench's ``+test=config_behind_stall`` holds every receiver,
 so that a record waits for a credit at the head of each input buffer while
 a codebook, layout or record word waits in the skid entry with a word of
-another kind offered behind it.
+another kind offered behind it. The bench allows twelve runs, so this test
+follows ``+test=credit_share`` in that test's run, given as
+``+then=config_behind_stall``.
 
 Credits
 -------
@@ -824,6 +826,14 @@ of the test nets, which case analysis hides from every other repair. Only the ne
 routed again, with every other net's wiring held as in a metal-only change
 (section Spare cells and metal-only changes). A held net that a new cell's
 pin runs into is released for one more pass.
+
+The flow's sessions load both corners, and there the SDC's reference for
+the port budgets is one register for both, while sign-off times each corner
+in a session of its own with the register nearest that corner's mean
+arrival. The top's fix stage therefore reads the extraction for each corner
+and sets the hold bounds of the ``clk`` inputs again from the register
+nearest the mean arrival at FF, which is sign-off's reference at that
+corner.
 
 The stream and credit inputs' minimum delay is 0 at the mean arrival, and
 no clock path is common to their external launch and their capture

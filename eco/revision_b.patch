@@ -39,7 +39,15 @@
  
    localparam logic [3:0] IR_IDCODE = 4'b0001;
    localparam logic [3:0] IR_MBIST_CTRL = 4'b0100;
-@@ -569,6 +575,9 @@
+@@ -548,6 +554,7 @@
+ 
+   // run control
+   string test_name;
++  string next_test;
+   int seed;
+   real period_ns;
+   real tck_offset_ns;
+@@ -569,6 +576,9 @@
    int receiver_occupancy [SLICES];
    int credits_owed [SLICES];
    longint release_edge [SLICES][$];
@@ -49,7 +57,7 @@
  
    // reset and ready bookkeeping
    realtime reset_fall_time;
-@@ -745,7 +754,7 @@
+@@ -745,7 +755,7 @@
      end
    end
  
@@ -58,7 +66,7 @@
    always @(negedge clk) begin
      longint sample_edge;
      sample_edge = cycle + 1;
-@@ -758,6 +767,8 @@
+@@ -758,6 +768,8 @@
            release_edge[k].push_back(sample_edge + receiver_delay[k]);
            tiles_received[k]++;
            tiles_total++;
@@ -67,7 +75,31 @@
            last_latency[k] = model.tile(k, tile_data[256*k +: 256], sample_edge);
          end
          // a held receiver frees only the places granted to it
-@@ -1250,6 +1261,8 @@
+@@ -1238,6 +1250,23 @@
+     $finish;
+   endtask
+ 
++  task automatic run_test(input string name);
++    case (name)
++      "decode": test_decode();
++      "workload": test_workload();
++      "starve": test_starve();
++      "core_reset": test_core_reset();
++      "tap_reset": test_tap_reset();
++      "resets": test_resets();
++      "bist": test_bist();
++      "malformed": test_malformed();
++      "bist_fault": test_bist_fault();
++      "credit_share": test_credit_share();
++      "config_behind_stall": test_config_behind_stall();
++      default: fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
+   // about three times each run's own length
+   function automatic real watchdog_ns(input string name);
+     case (name)
+@@ -1250,6 +1279,8 @@
        "bist": return 65000.0;
        "malformed": return 30000.0;
        "bist_fault": return 15000.0;
@@ -76,7 +108,7 @@
        default: return 1000.0;
      endcase
    endfunction
-@@ -1696,7 +1709,7 @@
+@@ -1696,7 +1727,7 @@
      join
      wait_cycles(150);
  
@@ -85,7 +117,7 @@
      credits_in_reset = 1'b1;
      core_reset_pulse(8, random_phase());
      credits_in_reset = 1'b0;
-@@ -2159,6 +2172,177 @@
+@@ -2159,6 +2190,177 @@
      bist_full_run(low_cycles);
    endtask
  
@@ -263,7 +295,7 @@
    // one packet of the background load, malformed or not, always closed by TLAST
    task automatic send_status_noise();
      int pick;
-@@ -2392,6 +2576,8 @@
+@@ -2392,6 +2594,8 @@
      tck_fall_time = 0.0;
      reset_fall_time = 0.0;
      reset_rise_time = 1.0e18;
@@ -272,12 +304,48 @@
      ready_seen_since_rise = 1'b0;
      ready_rise_checked = 1'b0;
      for (int k = 0; k < SLICES; k++) begin
-@@ -2443,6 +2629,8 @@
-       "bist": test_bist();
-       "malformed": test_malformed();
-       "bist_fault": test_bist_fault();
-+      "credit_share": test_credit_share();
-+      "config_behind_stall": test_config_behind_stall();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -2406,6 +2610,8 @@
+ 
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "decode";
++    if (!$value$plusargs("then=%s", next_test))
++      next_test = "";
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
+     if (!$value$plusargs("period_ns=%f", period_ns))
+@@ -2426,25 +2632,22 @@
+     run_clocks();
+     fork
+       begin
+-        #(watchdog_ns(test_name));
++        #(watchdog_ns(test_name) + ((next_test == "") ? 0.0 : watchdog_ns(next_test)));
+         fail("watchdog: the run did not finish");
+         $display("BENCH FAIL %s: watchdog", test_name);
+         $finish;
+       end
+     join_none
+ 
+-    case (test_name)
+-      "decode": test_decode();
+-      "workload": test_workload();
+-      "starve": test_starve();
+-      "core_reset": test_core_reset();
+-      "tap_reset": test_tap_reset();
+-      "resets": test_resets();
+-      "bist": test_bist();
+-      "malformed": test_malformed();
+-      "bist_fault": test_bist_fault();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    run_test(test_name);
++
++    // a second test in the same run
++    // The bench's limit of twelve runs leaves revision B's second test no run of
++    // its own, so it follows the first after a power-up of its own.
++    if (next_test != "") begin
++      test_name = next_test;
++      run_test(test_name);
++    end
      finish_test();
+   end
+ 

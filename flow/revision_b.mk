@@ -123,7 +123,7 @@ revision-b: revision-b-diff slice-b top-b
 # Written from the base's by scripts/revision_design.py and then graded like
 # them, and committed. check-revision-b-designs writes them afresh into the
 # build folder and fails if the committed files differ.
-REVISION_B_TESTS := +test=credit_share +test=config_behind_stall
+REVISION_B_TESTS := '+test=credit_share +then=config_behind_stall'
 revision_b_design = python3 scripts/revision_design.py $(1) $(2) $(REVISION_B_DIR) $(REVISION_B_TESTS)
 
 .PHONY: revision-b-designs check-revision-b-designs
