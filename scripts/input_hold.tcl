@@ -1,6 +1,7 @@
 read_db $::env(DB)
 source [file join [file dirname [info script]] .. flow pqd_top corners.tcl]
 source [file join [file dirname [info script]] .. flow hold_report.tcl]
+source [file join [file dirname [info script]] .. flow pqd_top fast_reference.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
@@ -8,8 +9,11 @@ if {$::env(SPEF) eq ""} {
   set_wire_rc -clock -layer M6
   estimate_parasitics -placement
 } else {
-  read_spef $::env(SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
 }
+hold_inputs_from_fast_reference
 
 # hold slack of each input at FF
 # The database is the one that hold repair starts from, so each port's slack

@@ -91,7 +91,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
 # fixes after the full reroute, as in the slice
 $(TOP_DIR)/fix.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.after.spef $(SLICE_FINAL_LIB) $(SLICE_FINAL_LIB_FF) $(SLICE_LEF) \
-	  $(TOP_FLOW_SDCS) flow/pqd_top/corners.tcl flow/vt_swap.tcl $(ROUTE_FIX_FLOW) flow/pqd_top/fix.tcl,$(TOOL_VERSIONS))
+	  $(TOP_FLOW_SDCS) flow/pqd_top/corners.tcl flow/vt_swap.tcl $(ROUTE_FIX_FLOW) flow/pqd_top/fast_reference.tcl flow/pqd_top/fix.tcl,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/5_4_fix.odb: $(TOP_DIR)/fix.stamp
 	$(call timed,$(call top_openroad,5_4_repair,fix,SLICE_LIB=$(SLICE_FINAL_LIB) SLICE_LIB_FF=$(SLICE_FINAL_LIB_FF)) \
