@@ -205,13 +205,14 @@ at the block's mean arrival.
 With those minimums the stream and credit inputs carry most of the top's
 hold buffers. The top repairs hold once, after its ECO stage has balanced
 the tree on extracted wires, with a margin of 12 ps. Before that repair
-the worst stream input reads -14.4 ps of hold slack at FF and the worst
-credit input -9.2 ps (``make input-hold`` on the build of commit
-``db71f6c``, run record TREADY reset and scan enable timing). A chip that
-guarantees 20 ps of minimum delay outside these ports, counted from the
-same mean arrival, would leave all but 62 stream inputs and one credit
-input above that margin without a hold buffer, and 40 ps would leave
-every one of them.
+the worst stream input reads -15.9 ps of hold slack at FF and the worst
+credit input -9.9 ps, with the register that signoff takes at FF as the
+inputs' reference (``make input-hold`` on the build of commit ``db71f6c``
+with the report of commit ``26ca231``, run record Top input hold
+reference). A chip that guarantees 20 ps of minimum delay outside these
+ports, counted from the same mean arrival, would leave all but 83 stream
+inputs and one credit input above that margin without a hold buffer, and
+40 ps would leave every one of them.
 
 .. list-table::
    :header-rows: 1

@@ -55,9 +55,15 @@ control behind it is in reset, which the locked testbench now checks, and
 tree in the slice and its arcs in the slice's views. One build of commit
 ``db71f6c`` signed off all eight variants again (run record TREADY reset
 and scan enable timing). Every slice variant read SIGNOFF PASS, and every
-top variant missed hold at FF by 0.57 ps on one stream input, which
-``signoff/pending`` lists. Release 1.3 is declared once one clean build
-reads SIGNOFF PASS for all eight variants.
+top variant missed hold at FF by 0.57 ps on one stream input. The flow's
+sessions, with both corners loaded, had counted the inputs' hold from
+another reference register than sign-off's session at FF. The top's fix
+stage of commit ``fbd589e`` takes sign-off's register at FF, and the top
+rebuilt from that stage read SIGNOFF PASS in all four variants on the
+slices of the same build (run record Top input hold reference). Revision
+B's bench gained a test that puts a word of each kind in a slice's skid
+entry behind a waiting record. Release 1.3 is declared once one clean
+build reads SIGNOFF PASS for all eight variants.
 
 Against release 1.2 the base holds 465 more cells in each slice and 304
 more in the top, with the spares and the repair that came with them. The

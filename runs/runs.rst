@@ -54,6 +54,8 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
                                                                                                   revision B
 ``pqd_top``    GDS, sign-off     +20.2    0        -0.6      0         0      3,509      736      TREADY reset and scan enable timing,
                                                                                                   revision B
+``pqd_top``    GDS, sign-off     +20.2    0        +5.0      0         0      3,510      752      Top input hold reference
+``pqd_top``    GDS, sign-off     +20.2    0        +5.0      0         0      3,510      752      Top input hold reference, revision B
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -166,3 +168,8 @@ checks stopped on a net and a cell of one name and whose ``scan_mode`` net
 read 325.5 ps of slew at FF. In the build, every slice variant
 read SIGNOFF PASS, and every top variant missed hold at FF by 0.57 ps on
 one stream input. It is not a clean build.
+
+The record Top input hold reference holds the two last rows, the top
+rebuilt from its fix stage with the flow of commit ``fbd589e`` on the same
+slices and ECO stage, with setup at 833.3 ps. All four top variants read
+SIGNOFF PASS. It is not a clean build either.

@@ -27,18 +27,21 @@ every edge at which the control behind it is in reset, and times `scan_en`
 in mode `shift` at both levels, with a scan enable tree in the slice. One
 `make signoff` of commit `db71f6c` built the base and revision B of both
 levels and ran signoff on all eight variants (run record TREADY reset and
-scan enable timing). Every slice variant read SIGNOFF PASS. Every top
-variant missed hold at FF by 0.57 ps on one endpoint, a stream input into
-T1, and nothing else, and `signoff/pending` lists it. Release 1.3 is not
-declared, since no clean build of one commit has read SIGNOFF PASS for all
-eight.
+scan enable timing). Every slice variant read SIGNOFF PASS, and every top
+variant missed hold at FF by 0.57 ps on one stream input. The top's fix
+stage of commit `fbd589e` counts the inputs' hold from the reference
+register that signoff takes at FF, and the top rebuilt from that stage on
+the same slices read SIGNOFF PASS in all four variants (run record Top
+input hold reference). All eight variants therefore stand at SIGNOFF PASS
+on one layout of each level. Release 1.3 is not declared, since no clean
+build of one commit has read SIGNOFF PASS for all eight.
 
 ## Releases
 
 The release history (*Ruston-PQD release history*) gives each release's
 notes, build and run record.
 
-- Release 1.3 is in progress, with a candidate build of commit `6813820` and a build of commit `db71f6c`.
+- Release 1.3 is in progress, with a candidate build of commit `6813820`, a build of commit `db71f6c` and its top rebuilt from the fix stage of commit `fbd589e`.
 - Release 1.2 is commit `d37ae0d` and adds the 1.2 GHz speed grade on the layout of the 1.125 GHz grade.
 - Release 1.1 is commit `cdb87fc` and changes the top's clock plan and hold repair, not the function.
 - Release 1.0 is commit `d781328`, the first signed-off build of both levels, at 1.125 GHz.
@@ -46,11 +49,14 @@ notes, build and run record.
 ## Targets and results
 
 The release 1.2 column comes from its release build (run record Release
-1.2 build), and the release 1.3 columns from the build of commit
-`db71f6c`, `make -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff` and then
-`make hold-buffers input-hold`, in a build folder that kept the stages
-whose inputs had not changed since earlier commits (run record TREADY
-reset and scan enable timing). A pair of figures gives the 1.125 GHz grade
+1.2 build). The release 1.3 columns come from the build of commit
+`db71f6c` (run record TREADY reset and scan enable timing) for the slices,
+and for the top from its rebuild from the fix stage of commit `fbd589e` in
+the same build folder, with signoff on all four top variants and on
+revision B's slice, then `make figures hold-buffers scan scan-b
+xcheck-netlist xcheck-netlist-b spares spares-b revision-b-diff mask-layers
+figures-b endpoint-slack handoff-signoff input-hold` (run record Top input
+hold reference). A pair of figures gives the 1.125 GHz grade
 before the 1.2 GHz grade. Figures that do not depend on the period stand
 once, since each revision has one layout for both grades. The function
 checks come from `make ci` on clean checkouts of commit `14ae86d`, whose
@@ -61,10 +67,10 @@ RTL, bench and constraints are the build's, and of commit `1dd1191`
 |---|---|---|---|---|---|
 | weights a cycle, power-virus workload | at least 255 | 256 | 256 | 256 | `signoff`, bench, both levels |
 | record-to-tile latency | at most 11 cycles | 9 | 9 | 9 | same runs |
-| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | same | pass with revision B's bench; mutants 100% | all sign-off runs |
+| testbench, coverage, mutants | pass | pass at both levels; mutants 100% (30 of 30) at each | same | pass with revision B's bench, whose twelfth run adds `config_behind_stall` after `credit_share`; mutants 100% (30 of 30) at each | all sign-off runs |
 | slice timing, signoff | not negative | setup +33.4 / +8.5 ps (func SS), hold +9.6 ps (FF) | setup +22.9 / +0.6 ps, +1,478.0 ps (shift SS); hold +7.8 ps | setup +23.0 / +0.8 ps, +1,478.0 ps; hold +7.8 ps | slice sign-off runs |
-| top timing, signoff | not negative | setup +72.4 / +16.9 ps (func SS), +676.6 ps (shift SS); hold +4.0 ps (FF, both modes) | setup +75.8 / +20.2 ps, +661.6 ps; hold -0.6 ps, one endpoint, open | same as the base, shift +661.5 ps | top sign-off runs |
-| flat timing across the hierarchy | not negative | func: setup +64.0 / +8.5 ps at SS, hold +4.0 ps at FF (+11.8 ps at SS); shift: setup +676.6 ps, hold +4.0 ps | func: setup +75.8 / +20.2 ps, hold -0.6 ps (+6.1 ps at SS); shift: setup +661.6 ps, hold -0.6 ps, the same endpoint, open | same as the base | `make figures` |
+| top timing, signoff | not negative | setup +72.4 / +16.9 ps (func SS), +676.6 ps (shift SS); hold +4.0 ps (FF, both modes) | setup +75.8 / +20.2 ps, +661.6 ps; hold +5.0 ps | same as the base, shift +661.5 ps | top sign-off runs |
+| flat timing across the hierarchy | not negative | func: setup +64.0 / +8.5 ps at SS, hold +4.0 ps at FF (+11.8 ps at SS); shift: setup +676.6 ps, hold +4.0 ps | func: setup +75.8 / +20.2 ps, hold +5.0 ps (+6.1 ps at SS); shift: setup +661.6 ps, hold +5.0 ps | same as the base | `make figures` |
 | `scan_en` in mode shift, flat, setup at SS and hold at FF | not negative | not timed | top's 5,973 SE pins: setup +829.9 ps, hold +42.0 ps; the slices' 20,488: setup +741.4 ps, hold +191.8 ps | same | `make figures` |
 | insertion across the hierarchy at SS | at most 595 ps | 572.8 ps | 564.8 ps | 564.8 ps | `make figures` |
 | skew across the hierarchy at SS | at most 100 ps | 80.8 ps (76.3 ps at FF) | 68.2 ps (66.3 ps at FF) | same | `make figures` |
@@ -79,11 +85,11 @@ RTL, bench and constraints are the build's, and of commit `1dd1191`
 | IR drop across the hierarchy at 1.25 times the power-virus power | 3% | VDD 2.29 / 2.43% | VDD (0.65% + 1.19%) x 1.25 = 2.30%, 2.44% at 1.2 GHz | same | all sign-off runs |
 | power, workload at TT | | 219.5 / 231.4 mW, of which 196.9 / 207.4 mW in the slices | 220.5 / 232.5 mW, of which 197.8 / 208.3 mW in the slices | 220.5 / 232.5 mW | top sign-off runs |
 | leakage at TT, top and eight slices | | 0.220 mW | 0.222 mW | same | all sign-off runs |
-| top cell area | | 3,476.9 um2 | 3,508.7 um2 | same | top sign-off runs |
+| top cell area | | 3,476.9 um2 | 3,510.3 um2 | same | top sign-off runs |
 | slice utilization | 53% | 51.13% | 51.29% | same | `make figures` |
 | channels between slices | at most 12 um | 9.94 um | 9.94 um | same | `make figures` |
 | SLVT share | at most 32% a level and across the hierarchy | 0% at both levels and across the hierarchy | same | same | `make figures` |
-| hold buffers | top 5%, slice 2% | slice 310 of 23,843 (1.3%); top 733 of 20,313 (3.6%) | slice 338 of 24,193 (1.4%); top 736 of 20,585 (3.6%) | same, no cell added | final databases, `make hold-buffers` |
+| hold buffers | top 5%, slice 2% | slice 310 of 23,843 (1.3%); top 733 of 20,313 (3.6%) | slice 338 of 24,193 (1.4%); top 752 of 20,601 (3.7%) | same, no cell added | final databases, `make hold-buffers` |
 | spare cells | about 1% of each level's cells, within 25 um of any point | | slice 240 in 24 groups (0.99%), farthest point 14.3 um from a group; top 240 (1.17%), 23.9 um | slice: 1 OR2 used, 215 free; top: 1 TIEHI and 1 TIELO used, 214 free; 24 group ties at each level | `make spares`, `make spares-b` |
 | scan shift and capture through all 40 chains | pass | SCAN PASS | SCAN PASS | SCAN PASS | `make scan`, `make scan-b` |
 | four-state reset check | pass | XCHECK PASS on the final netlists | XCHECK PASS on the final netlists | XCHECK PASS on the final netlists | `make xcheck-netlist`, `make xcheck-netlist-b` |
@@ -104,8 +110,8 @@ and mutants at both levels; both levels' floorplans, power grids with
 their hot-spot work, clock trees, routing and repair after routing; the
 timing of `scan_en` in mode `shift` at both levels, with the slice's scan
 enable tree and its arcs in the slice's views; the full sign-off runs of
-the slice at both speed grades; the flat figures across the hierarchy at
-both grades; the hand-off views (`make handoff handoff-signoff`); the
+both levels at both speed grades, in the base and in revision B; the flat
+figures across the hierarchy at both grades; the hand-off views (`make handoff handoff-signoff`); the
 release builds of releases 1.0, 1.1 and 1.2; the 1.2 GHz grade on the
 layout of the 1.125 GHz grade; release 1.3's spare plan and spare check,
 its base and revision B of both levels from one build with the frozen
@@ -114,13 +120,13 @@ the spare lists and the changed mask layers.
 
 Open:
 
-- Hold at FF misses by 0.57 ps on one endpoint of the top, the stream
-  input `s_axis_tuser[1]` into its T1 register, in both modes at both
-  grades of the base and revision B, and the flat figures show it at
-  -0.6 ps. The top's fix stage repaired hold to +7.1 ps on its own
-  extraction, which puts that register's clock about 8 ps earlier at FF
-  than signoff's. `signoff/pending` lists it, so the top is not signed
-  off in the build of commit `db71f6c`.
+- The top's ECO stage and both stages of the slice after routing still
+  time hold with both corners loaded, the SPEF read once and the SDC's
+  reference register chosen for both corners. In the top that read the
+  inputs' hold 7.7 ps better than signoff at FF, and the fix stage now
+  repairs what it leaves. In the slice the register is the same as
+  signoff's at FF and its input hold is +33 ps, so nothing depends on it
+  there.
 - Release 1.3 is not declared. No clean build of one commit has read
   SIGNOFF PASS for all eight variants.
 - Setup at 1.2 GHz is thin in the slice: +0.6 ps in the base and +0.8 ps
@@ -135,22 +141,24 @@ Open:
   its buffer, which a Verilog netlist cannot hold, and the fix stage
   renames them. The next change to the place stage should name them
   there.
-- The stream and credit inputs carry 490 of the top's 736 hold buffers,
+- The stream and credit inputs carry 505 of the top's 752 hold buffers,
   since their minimum input delay is 0 at the mean clock arrival, as the
   specification's port budgets give it. Before repair the worst stream
-  input reads -14.4 ps of hold at FF and the worst credit input -9.2 ps
+  input reads -15.9 ps of hold at FF and the worst credit input -9.9 ps
   (`make input-hold`). A minimum of 20 ps outside those ports would spare
-  all but 63 of them, and 40 ps every one (integration notes).
-- One mutant survived in revision B's top runs, `accept` inverted as the
-  condition of an `if` in `pqd_issue` that loads `skid_kind_q` (slice 6),
-  and the mutants check passed at its percentage. No test has been added
-  for it yet.
+  all but 84 of them, and 40 ps every one (integration notes).
+- Revision B's bench runs `+test=config_behind_stall` after
+  `+test=credit_share` in one run, since signoff allows twelve runs. The
+  base's bench is locked and cannot take it, so on the base only the
+  random credit delays of two `decode` seeds put a word in a slice's skid
+  entry behind a waiting record.
 - In the slice, revision B's reset net gained the spare OR2's input and
   wire, so registers behind the reset tree's first buffer lost up to
   7.0 ps of setup, keeping over 580 ps. A reset net lower in the tree
   would have left them alone. In the top, endpoints that the patch does
   not reach moved by up to 1.8 ps at SS, and the cause was not traced
-  (`make endpoint-slack`, run record TREADY reset and scan enable timing).
+  (`make endpoint-slack`, run records TREADY reset and scan enable timing
+  and Top input hold reference).
 - The fix stage's setup repair runs behind a global route of its own,
   since a global router callback crashed it without one. Both the fix
   stage and the ECO stage legalize their new cells with code of their own,
