@@ -2,10 +2,9 @@
 # takes, the one nearest the mean clock arrival at every corner loaded.
 # Sign-off times each corner in a session of its own and so takes, at FF,
 # the register nearest the FF mean. With both corners loaded the SDC takes
-# one register for both, which on the top's extracted wires arrived 7.7 ps
-# later at FF than sign-off's and hid a hold miss on a stream input. The
-# minimum delays of the clk inputs, all 0 in the SDC, are set again from the
-# register nearest the mean arrival at FF.
+# one register for both, which can arrive later at FF and make input hold
+# read better than in sign-off. The minimum delays of the clk inputs, all 0
+# in the SDC, are set again from the register nearest the mean at FF.
 proc hold_inputs_from_fast_reference {} {
   lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
   set fast_mean [dict get $clock_means fast]

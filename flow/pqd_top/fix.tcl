@@ -10,8 +10,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 
 # parasitics for each corner
-# Read once without a corner, the SPEF left the fast corner's wires short of
-# sign-off's, by 0.4 fF at the clock port.
+# A SPEF read without a corner gives the fast corner other wire loads than
+# sign-off's session at FF.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OUT_DIR)/5_3_eco.after.spef
 }
