@@ -39,9 +39,9 @@ Fix
 
 Commit ``fbd589e`` changes the top's fix stage. It reads the ECO stage's
 SPEF for each corner, finds the register nearest the mean arrival at FF on
-the extracted wires with the SDC helper's own measure, and sets the
-minimum delay of every ``clk`` input again from that register, still 0 as
-in the SDC. Sign-off reads the committed SDC unchanged. The stage then
+the extracted wires with the measure of sign-off's SDC procedures, and
+sets the minimum delay of every ``clk`` input again from that register,
+still 0 as in the SDC. Sign-off reads the committed SDC unchanged. The stage then
 repairs hold with its margin of 5 ps as before.
 
 .. code-block:: text
@@ -64,7 +64,8 @@ After the sign-off runs, commit ``26ca231`` moves the choice of register
 into ``flow/pqd_top/fast_reference.tcl``, which the fix stage and ``make
 input-hold`` both source. The fix stage ran again from it and wrote the
 same database, DEF and netlist byte for byte, and its SPEF differed only
-in the date line, so no later stage ran again. ``make input-hold``, which
+in the date line, so no later stage ran again. So did the run from commit
+``81a8e2c``, which changes only comments. ``make input-hold``, which
 reads the ECO stage's balanced database before repair, had counted the
 inputs from the two-corner register as well:
 
@@ -231,10 +232,10 @@ What failed or went unchecked
   ``u_layout_table/committed[60]``, and the slice's worst input hold at
   FF is +33.3 ps, so its sign-off did not depend on it. Its stages were
   not changed, since a change would rebuild the slice and then the top.
-- The fix stage's reference register comes from the SDC helper's measure
-  of each register's clock arrival, which sign-off also uses. A later
-  version of that helper could choose otherwise, and the stage prints its
-  choice so that a difference shows.
+- The fix stage's reference register comes from the measure of each
+  register's clock arrival in sign-off's SDC procedures, which the SDC
+  sources. A later version of those procedures could choose otherwise,
+  and the stage prints its choice so that a difference shows.
 - ``+test=config_behind_stall`` runs only in revision B's bench, whose
   base file is locked, and only as the second test of a run, where the
   reference model keeps the first test's name in its messages. The test

@@ -60,8 +60,8 @@ hold reference). A pair of figures gives the 1.125 GHz grade
 before the 1.2 GHz grade. Figures that do not depend on the period stand
 once, since each revision has one layout for both grades. The function
 checks come from `make ci` on clean checkouts of commit `14ae86d`, whose
-RTL, bench and constraints are the build's, and of commit `1dd1191`
-("15 passed, 0 failed" each).
+RTL, bench and constraints are the base's, and of commit `81a8e2c`, with
+revision B's bench of this build ("15 passed, 0 failed" each).
 
 | target | limit | release 1.2 | release 1.3 base | release 1.3 revision B | source |
 |---|---|---|---|---|---|
