@@ -684,13 +684,15 @@ From release 1.3 the hand-off is revision B's (``make handoff``), with each
 level's spare list and the top's list of changed mask layers. The base's
 views are written by the same targets into the base's build folders, and
 ``make handoff HANDOFF_REVISION=`` hands off the base instead. The build
-of commit ``db71f6c`` wrote revision B's views and added the sign-off
-results (run record TREADY reset and scan enable timing). Its timing views
-carry the arcs of ``scan_en``, which earlier views lacked, and its top
-misses hold at FF on one stream input by 0.57 ps. The slice abstract, the
-top's abstract and the slice's pin order keep release 1.2's outline, pins
-and pin order by the plan, but this build's abstracts were not compared
-with earlier ones. Release 1.3 is not yet declared, so the hand-off of
+of commit ``db71f6c`` wrote revision B's views, which carry the arcs of
+``scan_en`` that earlier views lacked (run record TREADY reset and scan
+enable timing). The top was then rebuilt from its fix stage with the flow
+of commit ``fbd589e``, and its views and the sign-off results of all eight
+variants, each SIGNOFF PASS, were written again into the hand-off, whose
+manifest names commit ``fc5df18`` (run record Top input hold reference).
+The slice abstract, the top's abstract and the slice's pin order keep
+release 1.2's outline, pins and pin order by the plan, but these builds'
+abstracts were not compared with earlier ones. Release 1.3 is not yet declared, so the hand-off of
 release 1.2 is the latest released one. It comes from its release build,
 whose manifest names commit ``d37ae0d`` (run record Release 1.2 build).
 Against release 1.1, both
