@@ -12,7 +12,6 @@
     "rtl/pqd_sync.sv",
     "rtl/pqd_tie.sv",
     "rtl/pqd_reset_sync.sv",
-    "rtl/pqd_port_reset_sync.sv",
     "rtl/pqd_lane_queue.sv",
     "rtl/pqd_config_decoder.sv",
     "rtl/pqd_status_snapshot.sv",

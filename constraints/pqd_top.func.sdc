@@ -64,10 +64,9 @@ set_output_delay {*}$tap_outside -max 8000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # core reset
-# rst_n is asynchronous and enters only the first stages of the reset synchronizer and of TREADY's
-# reset. It arrives at time zero, and the bound of one core period, clock latency aside, keeps its
-# wires short
-set reset_first_stage [get_cells {u_reset_sync/first_stage* u_port_reset_sync/first_stage*}]
+# rst_n is asynchronous and enters only the reset synchronizer's first stage. It arrives at time
+# zero, and the bound of one core period, clock latency aside, keeps its wire short
+set reset_first_stage [get_cells u_reset_sync/first_stage*]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stage
 # no hold check on the asynchronous reset input

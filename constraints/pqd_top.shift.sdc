@@ -43,10 +43,10 @@ set_output_delay {*}$tap_outside -max 8000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # core reset
-# The synchronizers' first stages still sample rst_n, but scan_mode (case analysis above) selects
-# rst_n itself for rst_core_n and rst_port_n, so their outputs reach nothing in this mode. rst_n
-# keeps its setup check into them against the shift clock, and hold is not checked there
-set reset_first_stage [get_cells {u_reset_sync/first_stage* u_port_reset_sync/first_stage*}]
+# The synchronizer's first stage still samples rst_n, but scan_mode (case analysis above) selects
+# rst_n itself for rst_core_n and rst_port_n, so its stages reach nothing else in this mode. rst_n
+# keeps its setup check into the first stage against the shift clock, and hold is not checked there
+set reset_first_stage [get_cells u_reset_sync/first_stage*]
 set_false_path -hold -from [get_ports rst_n] -to $reset_first_stage
 
 # TAP reset

@@ -12,7 +12,6 @@
     "build/revision_b/rtl/pqd_sync.sv",
     "build/revision_b/rtl/pqd_tie.sv",
     "build/revision_b/rtl/pqd_reset_sync.sv",
-    "build/revision_b/rtl/pqd_port_reset_sync.sv",
     "build/revision_b/rtl/pqd_lane_queue.sv",
     "build/revision_b/rtl/pqd_config_decoder.sv",
     "build/revision_b/rtl/pqd_status_snapshot.sv",

@@ -11,8 +11,8 @@ of its fixes, and R18 and R19 were found while the specification was
 written. Rows E1 to E5 come from the review of the plan for release 1.3,
 its spare cells and revision B in metal only, and each was fixed in that
 plan before work on it began. Rows D1 and D2 were found in release 1.3's
-base after its candidate build, and were fixed in a new run of both
-levels.
+base after its candidate build, and were fixed in new runs of the levels
+that they touch.
 
 .. list-table::
    :header-rows: 1
@@ -249,11 +249,18 @@ levels.
      - With TVALID high through a core reset, ``tready_q`` took the core
        reset at the same edge as T1's accept flag. TREADY was therefore
        high at the first edge at which T1 and the decoder were in reset,
-       and the beat taken there was dropped.
+       and the beat taken there was dropped. A reset stage of TREADY's
+       own, sampling ``rst_n`` apart from the core's synchronizer, left
+       the same drop whenever the two flops took a fall at different
+       edges.
      - high
-     - TREADY takes a reset stage of its own beside it, which clears
-       ``tready_q`` one edge ahead of the core's control (section Resets).
-     - ``+test=core_reset``, ``+test=resets``, ``+test=bist``
+     - The reset synchronizer's first stage clears ``tready_q``, so
+       TREADY and the core reset come from one sample of ``rst_n`` and
+       TREADY falls one edge ahead of the core's control. The
+       synchronizer sits at the row centre beside ``tready_q`` (sections
+       Resets and Floorplan).
+     - ``+test=core_reset``, ``+test=resets``, ``+test=bist``, the reset
+       skew bench (``make reset-skew``), ``make reset-sample``
    * - D2
      - Both modes held ``scan_en`` by case analysis, so no path from the
        ``scan_en`` pin to an SE pin was timed in either mode, and the

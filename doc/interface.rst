@@ -44,7 +44,7 @@ Port               Dir   Width  Function
 ``scan_in``        in    40     scan chain inputs
 ``scan_out``       out   40     scan chain outputs
 ``scan_en``        in    1      scan shift enable
-``scan_mode``      in    1      scan test mode: clock gates open, reset synchronizers bypassed
+``scan_mode``      in    1      scan test mode: clock gates open, reset synchronizer bypassed
 =================  ====  =====  ==========================================================
 
 Chain ``k`` of slice ``s`` runs from ``scan_in[4s+k]`` to
@@ -364,16 +364,17 @@ Reset          Minimum        Effect
 
 ``rst_n`` passes a two-flop synchronizer, so the core sees each of its
 edges two or three cycles late. ``s_axis_tready`` is low at every edge at
-which the core is in reset. It is sampled low from the second rising edge
-of ``clk`` after ``rst_n`` falls, or the third when the stage that samples
-``rst_n`` for it goes metastable, and rises at least two and at most four
-cycles after ``rst_n`` rises. A beat offered in the first cycle after
-``rst_n`` rises therefore waits, and is accepted normally once
-``s_axis_tready`` is high. ``tile_valid`` is low from at most 6 cycles
-after ``rst_n`` falls until a record accepted after the reset arrives.
-Records in flight when the reset began are lost with their tiles, and so
-are the beats taken between the fall of ``rst_n`` and the fall of
-``s_axis_tready``.
+which the core is in reset. It falls at the second rising edge of ``clk``
+after ``rst_n`` falls, or at the third, together with the core's reset,
+when the synchronizer's first stage goes metastable. A beat offered at the
+edge at which it falls is still taken, so ``s_axis_tready`` is first
+sampled low one edge later. It rises at least two and at most four cycles
+after ``rst_n`` rises. A beat offered in the first cycle after ``rst_n``
+rises therefore waits, and is accepted normally once ``s_axis_tready`` is
+high. ``tile_valid`` is low from at most 6 cycles after ``rst_n`` falls
+until a record accepted after the reset arrives. Records in flight when
+the reset began are lost with their tiles, and so are the beats taken
+before ``s_axis_tready`` falls.
 Codebook words already written stay written, staged layout words are not
 committed, and committed layouts stay.
 

@@ -96,8 +96,8 @@ nearest to the estimate. No logic is added to reach a size.
      - T3 and credit registers (2,056 + 8 flops) in the north strip
      - 3,000
    * - top
-     - ``pqd_reset_sync``, ``pqd_port_reset_sync``, ``pqd_clock_gate``
-     - reset synchronizers and distribution, clock gates, buffers
+     - ``pqd_reset_sync``, ``pqd_clock_gate``
+     - reset synchronizer and distribution, clock gates, buffers
      - 2,000
    * - top
      - total of its own
@@ -572,15 +572,19 @@ registers it once more (``rst_q``) and uses that. The top's T3 register and
 credit register of lane ``k`` take ``rst_dist_2[k]``, so they are reset one
 stage ahead of their slice.
 
-TREADY has a reset stage of its own. ``pqd_port_reset_sync`` samples
-``rst_n`` in one more plain flop, beside ``tready_q`` at the row centre,
-and gives ``rst_port_n``, which clears ``tready_q`` at the edge at which
-``rst_core_n`` falls. ``tready_q`` is thus the second stage of that
-synchronizer, and ``rst_core_n`` holds it low until the control leaves
-reset, so TREADY is low at every edge at which T1 and the decoder are in
-reset. A metastable first stage in the port's synchronizer can leave
-TREADY high one edge longer. The slice needs no such stage, since its
-``rec_ready`` register reads the slice's ``rst_n`` directly and falls one
+TREADY's clear comes from the same sample of ``rst_n``. ``pqd_reset_sync``
+also gives its first stage as ``rst_port_n``, which clears ``tready_q`` at
+the edge at which ``rst_core_n`` falls, and ``rst_core_n`` holds it low
+until the control leaves reset. Whichever edge first takes the fall, and
+also when the first stage goes metastable, TREADY therefore falls one edge
+ahead of the core reset and is low at every edge at which T1's accept
+flag, the decoder and the lane queues are in reset. The synchronizer sits
+at the row centre beside ``tready_q``. Its first stage feeds two registers,
+its second stage and ``tready_q``, so a sample must settle within one
+cycle, less the short path to either register, for the two to agree. That
+is the same window in which the first stage of any two-flop synchronizer
+must settle. The slice needs no such clear, since its ``rec_ready``
+register reads the slice's ``rst_n``, a synchronous input, and falls one
 edge before ``rst_q``.
 
 .. list-table::
@@ -689,8 +693,8 @@ every multi-bit crossing is qualified by one.
    * - ``rst_n``
      - pin, ``clk``
      - reset synchronizer
-     - the raw reset reaches only ``pqd_reset_sync`` and
-       ``pqd_port_reset_sync``, whose second stage is ``tready_q``
+     - the raw reset reaches only the first stage of ``pqd_reset_sync``,
+       which feeds its second stage and ``tready_q``
    * - ``trst_n``
      - pin, ``tck``
      - asynchronous clear
@@ -719,7 +723,7 @@ Each slice has four chains and the top eight, 40 in all. Chain ``k`` of
 slice ``s`` runs from ``scan_in[4s+k]`` to ``scan_out[4s+k]``, and the
 top's chains use bits 32 to 39. ``scan_en`` selects shift. ``scan_mode``
 holds every clock gate open and makes ``rst_core_n`` and ``rst_port_n``
-follow ``rst_n`` directly, past the synchronizers. In the slice,
+follow ``rst_n`` directly, past the synchronizer. In the slice,
 ``scan_en`` reaches every SE pin through three buffers, a branch buffer
 for each sixteen leaf buffers and a leaf buffer for each 32 SE pins, both
 grouped by location. The top's fanout limit of 24 gives its own SE pins a
@@ -1072,8 +1076,8 @@ within the 12 um channel limit. Upward, the 20 um spine, the 216 um slices
 and the 6 um north strip leave 8 um for the clearances between them. Slice
 ``k`` has its origin at (10 + 64k, 24) um. The spine holds T1, the lane
 queues and the decoder, each lane under its own slice, with the centre
-logic (accept flag, TREADY, decoder, BIST start) at x = 261 um. The TAP,
-the BIST control and the reset synchronizer sit at its west end. The north
+logic (accept flag, TREADY, reset synchronizer, decoder, BIST start) at
+x = 261 um. The TAP and the BIST control sit at its west end. The north
 strip holds T3 and the credit registers.
 
 .. list-table::

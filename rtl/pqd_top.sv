@@ -78,6 +78,7 @@ module pqd_top (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
+    .rst_port_n (rst_port_n),
     .rst_core_n (rst_core_n)
   );
 
@@ -270,17 +271,6 @@ module pqd_top (
   );
 
   // TREADY at the row centre
-  // rst_port_n samples rst_n in a stage of its own beside TREADY and falls one
-  // edge ahead of rst_core_n, so that TREADY is already low at the first edge
-  // at which T1 and the decoder are in reset. rst_core_n keeps it low until
-  // they leave reset.
-  pqd_port_reset_sync u_port_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_port_n (rst_port_n)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_core_n || !rst_port_n) begin
       tready_q <= 1'b0;

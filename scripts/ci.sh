@@ -37,6 +37,7 @@ step slice-place make ci-slice THREADS="$threads"
 step slice-floorplan-check make check-floorplan THREADS="$threads"
 step slice-spares make check-spares-placed THREADS="$threads"
 step xcheck make xcheck
+step reset-skew make reset-skew
 step slice-early signoff run signoff/pqd_slice.toml --early build/pqd_slice/3_place.odb
 step top-synth make top-synth THREADS="$threads"
 step top-early signoff run signoff/pqd_top.toml --early build/pqd_top/1_synth.v

@@ -88,16 +88,16 @@ reason = "request and acknowledge levels of the BIST and status handshakes, each
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.first_stage", "u_port_reset_sync.first_stage"]
+to = ["u_reset_sync.first_stage"]
 gated_by = ["u_reset_sync.second_stage", "u_bist_ctrl.hold", "u_lane_queue_*.busy"]
 modes = ["func"]
-reason = "the core reset is asynchronous at the pin and enters only the reset synchronizer and TREADY's reset stage, whose second stage is the TREADY register, cleared by the core reset and held low by BIST and full lane queues"
+reason = "the core reset is asynchronous at the pin and enters only the reset synchronizer, whose first stage feeds its second stage and the TREADY register, which the core reset also clears and BIST and full lane queues hold low"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in scan mode rst_n bypasses both synchronizers, whose outputs are then unused, and the tester drives it as a synchronous reset"
+reason = "in scan mode rst_n bypasses the synchronizer, whose stages then drive nothing else, and the tester drives it as a synchronous reset"
 
 [[crossing]]
 scheme = "qualified"

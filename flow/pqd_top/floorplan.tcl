@@ -248,20 +248,20 @@ foreach term [$block getBTerms] {
 set strip_registers [sort_by_name $strip_registers]
 add_region north_strip [list 0 $strip_bottom $die_width $strip_top] $strip_registers
 
-# configuration decoder and TREADY's reset stage at the row centre
+# configuration decoder and reset synchronizer at the row centre
 # The decoder broadcasts each beat's push to all eight lane queues within the cycle, so it sits in
-# the middle channel's column; left alone, placement drew it west to the header's lane. The reset
-# stage samples rst_n for TREADY, which leaves at the centre, and is kept beside it so that the
-# stage keeps most of the cycle to settle.
+# the middle channel's column; left alone, placement drew it west to the header's lane. The
+# synchronizer's first stage also clears TREADY, which leaves at the centre, and is kept beside it
+# so that the stage keeps most of the cycle to settle.
 set decoder_half_width 15.0
 add_region decoder [list [expr {$centre - $decoder_half_width}] $spine_bottom \
-  [expr {$centre + $decoder_half_width}] $spine_top] [instances_named {u_config_decoder/* u_port_reset_sync/*}]
+  [expr {$centre + $decoder_half_width}] $spine_top] [instances_named {u_config_decoder/* u_reset_sync/*}]
 
-# TAP, BIST control, status snapshot and reset synchronizer at the west end
+# TAP, BIST control and status snapshot at the west end
 # low in the spine, so that lane 0's queue keeps the spine's upper part under its slice
 set west_top [expr {$spine_bottom + 30 * $row_height}]
 add_region west_end [list 0 $spine_bottom 50.0 $west_top] \
-  [instances_named {u_tap/* u_bist_ctrl/* u_status_snapshot/* u_reset_sync/*}]
+  [instances_named {u_tap/* u_bist_ctrl/* u_status_snapshot/*}]
 
 puts [format "rows: spine %.2f to %.2f um, north strip %.2f to %.2f um" $spine_bottom $spine_top $strip_bottom $strip_top]
 write_db $::env(OUT_DIR)/2_1_floorplan.odb
