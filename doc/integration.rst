@@ -205,14 +205,14 @@ at the block's mean arrival.
 With those minimums the stream and credit inputs carry most of the top's
 hold buffers. The top repairs hold once, after its ECO stage has balanced
 the tree on extracted wires, with a margin of 12 ps. Before that repair
-the worst stream input reads -15.9 ps of hold slack at FF and the worst
-credit input -9.9 ps, with the register that signoff takes at FF as the
-inputs' reference (``make input-hold`` on the build of commit ``db71f6c``
-with the report of commit ``26ca231``, run record Top input hold
-reference). A chip that guarantees 20 ps of minimum delay outside these
-ports, counted from the same mean arrival, would leave all but 83 stream
-inputs and one credit input above that margin without a hold buffer, and
-40 ps would leave every one of them.
+the worst stream input reads -18.8 ps of hold slack at FF and the worst
+credit input -15.0 ps, with the register that signoff takes at FF as the
+inputs' reference (``make input-hold`` on the top built from commit
+``a8bc6b0``, run record TREADY from one sample of rst_n). A chip that
+guarantees 20 ps of minimum delay outside these ports, counted from the
+same mean arrival, would leave all but 65 stream inputs and six credit
+inputs above that margin without a hold buffer, and 40 ps would leave
+every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -686,13 +686,19 @@ views are written by the same targets into the base's build folders, and
 ``make handoff HANDOFF_REVISION=`` hands off the base instead. The build
 of commit ``db71f6c`` wrote revision B's views, which carry the arcs of
 ``scan_en`` that earlier views lacked (run record TREADY reset and scan
-enable timing). The top was then rebuilt from its fix stage with the flow
-of commit ``fbd589e``, and its views and the sign-off results of all eight
-variants, each SIGNOFF PASS, were written again into the hand-off, whose
-manifest names commit ``fc5df18`` (run record Top input hold reference).
-The slice abstract, the top's abstract and the slice's pin order keep
-release 1.2's outline, pins and pin order by the plan, but these builds'
-abstracts were not compared with earlier ones. Release 1.3 is not yet declared, so the hand-off of
+enable timing). The top was then built again with commit ``a8bc6b0``,
+which takes TREADY's clear from the core reset synchronizer's first stage,
+and its views and the sign-off results of all eight variants were written
+again into the hand-off, whose manifest names commit ``a8bc6b0`` as clean
+(run record TREADY from one sample of rst_n). The slices read SIGNOFF
+PASS, and the top SIGNOFF OPEN on one item of the crossing check, so the
+top is not signed off. Against the hand-off before that run, the slice's
+abstract is unchanged byte for byte, and the top's differs only in the
+obstruction layers SLVTN and SLVTP, since the top now holds ten SLVT
+cells. The slice abstract, the top's abstract and the slice's pin order
+keep release 1.2's outline, pins and pin order by the plan, but the
+abstracts of release 1.3's builds were compared only with the hand-off
+before this run, not with release 1.2's. Release 1.3 is not yet declared, so the hand-off of
 release 1.2 is the latest released one. It comes from its release build,
 whose manifest names commit ``d37ae0d`` (run record Release 1.2 build).
 Against release 1.1, both

@@ -62,8 +62,20 @@ stage of commit ``fbd589e`` takes sign-off's register at FF, and the top
 rebuilt from that stage read SIGNOFF PASS in all four variants on the
 slices of the same build (run record Top input hold reference). Revision
 B's bench gained a test that puts a word of each kind in a slice's skid
-entry behind a waiting record. Release 1.3 is declared once one clean
-build reads SIGNOFF PASS for all eight variants.
+entry behind a waiting record.
+
+TREADY's reset stage sampled ``rst_n`` apart from the core's synchronizer,
+so the two could take a fall at different edges and leave TREADY high at
+the first edge at which the core was in reset. From commit ``a8bc6b0``
+TREADY's clear comes from the core synchronizer's first stage, which sits
+at the row centre, and the top was built again from synthesis on the same
+slices (run record TREADY from one sample of rst_n). The slice variants
+read SIGNOFF PASS again. Every top variant reads SIGNOFF OPEN on one item
+of the crossing check, whose reset scheme cannot take a first stage that
+feeds two registers, and ``make reset-sample`` checks that structure in
+its place. Release 1.3 is declared once one clean build of one commit
+reads SIGNOFF PASS for all eight variants, which the open crossing item
+prevents for the top while it stands.
 
 Against release 1.2 the base holds 465 more cells in each slice and 304
 more in the top, with the spares and the repair that came with them. The

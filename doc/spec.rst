@@ -384,8 +384,8 @@ all five places, and a threshold of 1 would drop TREADY at full rate, where
 each occupancy stays at 1.
 
 The occupancy counters, ``busy_q`` and ``tready_q`` take the core reset,
-and ``tready_q`` also the port's own reset stage (section Resets). The
-queue words take none.
+and ``tready_q`` also the reset synchronizer's first stage (section
+Resets). The queue words take none.
 
 Lane count
 ----------
@@ -1289,12 +1289,12 @@ GDS and their full sign-off runs called for no change to it, since every
 miss they showed lies in the clock trees, the floorplan or the repair. A
 later change to ``rtl/`` needs a reason from a report, a review or a
 failing test, and is made as an ECO or in a new run of both levels.
-Release 1.3's base changes it in two places, each in a new run of both
-levels. It puts the IDCODE version field on tie cells for metal-only
-changes (section Spare cells and metal-only changes), and it gives TREADY a
-reset stage of its own, so that TREADY is low at every edge at which the
-control behind it is in reset (section Resets), which the locked bench
-checks. A revision's RTL is a patch in ``eco/``, so ``rtl/`` stays the
+Release 1.3's base changes it in two places, each in new runs of the
+levels that it touches. It puts the IDCODE version field on tie cells for
+metal-only changes (section Spare cells and metal-only changes), and it
+clears TREADY from the reset synchronizer's first stage, so that TREADY
+is low at every edge at which the control behind it is in reset (section
+Resets), which the locked bench checks. A revision's RTL is a patch in ``eco/``, so ``rtl/`` stays the
 base's.
 
 The outline that the slice's utilization gives joins the limits at this

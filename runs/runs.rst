@@ -56,6 +56,9 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
                                                                                                   revision B
 ``pqd_top``    GDS, sign-off     +20.2    0        +5.0      0         0      3,510      752      Top input hold reference
 ``pqd_top``    GDS, sign-off     +20.2    0        +5.0      0         0      3,510      752      Top input hold reference, revision B
+``pqd_top``    GDS, sign-off     +18.3    0        +5.4      0         0      3,506      701      TREADY from one sample of rst_n
+``pqd_top``    GDS, sign-off     +18.3    0        +5.4      0         0      3,506      701      TREADY from one sample of rst_n,
+                                                                                                  revision B
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -173,3 +176,12 @@ The record Top input hold reference holds the two last rows, the top
 rebuilt from its fix stage with the flow of commit ``fbd589e`` on the same
 slices and ECO stage, with setup at 833.3 ps. All four top variants read
 SIGNOFF PASS. It is not a clean build either.
+
+The record TREADY from one sample of rst_n holds the two last rows, the
+top built again from synthesis with commit ``a8bc6b0`` on the slices of
+the build of commit ``db71f6c``, with setup at 833.3 ps. Each top variant
+read SIGNOFF OPEN on the crossing check's reset entry, which
+``signoff/pending`` lists with a ``tool:`` reason, and passed every other
+check. The four slice variants, run again for the top's new RTL in their
+bench, read SIGNOFF PASS with their recorded figures. It is not a clean
+build.
