@@ -374,7 +374,7 @@ rises therefore waits, and is accepted normally once ``s_axis_tready`` is
 high. ``tile_valid`` is low from at most 6 cycles after ``rst_n`` falls
 until a record accepted after the reset arrives. Records in flight when
 the reset began are lost with their tiles, and so are the beats taken
-before ``s_axis_tready`` falls.
+after ``rst_n`` falls, up to the edge at which ``s_axis_tready`` falls.
 Codebook words already written stay written, staged layout words are not
 committed, and committed layouts stay.
 

@@ -48,18 +48,24 @@ it. The SDC of both modes bounds ``rst_n`` into that one stage, and the
 crossing entry names it alone.
 
 The same bench passes on the new RTL in all three cases, and the top's
-functional checks pass with it:
+functional checks pass with it (``signoff run --only
+lock,design,bench,coverage,mutants``, items shortened):
 
 .. code-block:: text
 
    RESET SKEW PASS RTL in rtl, TREADY stage dut.u_reset_sync.first_stage: 3 cases of 32 resets
-   PASS  coverage     3 of 3 items passed        lines 99.26%, branches 99.22%
-   PASS  mutants      2 of 2 items passed        100% (30 of 30), control 100% (20 of 20)
+   PASS  coverage     3 of 3 items passed, 154 s
+           pass lines: 99.261 % (at least 90), 537 of 541 covered
+           pass branches: 99.216 % (at least 90), 253 of 255 covered
+   PASS  mutants      2 of 2 items passed, 428 s
+           pass all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
 Sign-off's reset scheme takes only a chain whose first stage feeds one
 flip-flop, and its ``stages`` key must be 2 or more, so it cannot take a
 first stage that feeds both the second stage and ``tready_q``. On the
-placed top of this change:
+placed top of this change, and then with ``stages = 1`` in a trial copy of
+the configuration:
 
 .. code-block:: text
 
@@ -107,7 +113,8 @@ it uses the same two spare ties.
 
 Every variant was signed off again, the slices because their bench runs
 the top's RTL. The first runs of ``pqd_top`` and of both grades of
-``pqd_top_b`` failed the ``levels`` check alone, since the slice report
+``pqd_top_b`` failed the ``levels`` check besides the open crossing item,
+since the slice report
 that each reads came from a run on a copy of ``rtl/pqd_top.sv`` from before
 the comment change:
 
@@ -116,7 +123,9 @@ the comment change:
    fail pqd_slice: build/signoff/pqd_slice/report.json says PASS, but changed since: rtl/pqd_top.sv
    fail pqd_slice: build/signoff/pqd_slice_b/report.json says PASS, but changed since: build/revision_b/rtl/pqd_top.sv
 
-Those slice runs and then the top runs were repeated on the same layouts.
+The runs of ``pqd_slice`` and of both grades of ``pqd_slice_b``, and then
+those three top runs, were repeated on the same layouts. The run of
+``pqd_top-1200`` stands from the first round.
 
 .. code-block:: text
 

@@ -61,7 +61,9 @@ record TREADY from one sample of rst_n). A pair of figures gives the
 1.125 GHz grade before the 1.2 GHz grade. Figures that do not depend on
 the period stand once, since each revision has one layout for both
 grades. The function checks come from the sign-off runs of this build, on
-the RTL, testbench and constraints of commit `a8bc6b0`.
+the RTL, testbench and constraints of commit `a8bc6b0`, and from `make ci`
+on a clean checkout of commit `699861a` with an empty HOME ("16 passed, 0
+failed", 23 min), which adds the reset skew bench.
 
 | target | limit | release 1.2 | release 1.3 base | release 1.3 revision B | source |
 |---|---|---|---|---|---|
