@@ -394,7 +394,7 @@ figures-b scan-b xcheck-netlist-b:
 signoff: signoff-slice signoff-top signoff-slice-b signoff-top-b handoff
 	@failed="$$(cat $(foreach run,pqd_slice pqd_top pqd_slice_b pqd_top_b,build/signoff/$(run).failed) 2>/dev/null | tr '\n' ' ')"; \
 	for check in figures figures-b scan scan-b xcheck-netlist xcheck-netlist-b spares spares-b revision-b-diff \
-	    endpoint-slack mask-layers reset-sample handoff-signoff; do \
+	    endpoint-slack mask-layers handoff-signoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
@@ -535,21 +535,6 @@ hold-buffers: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	mkdir -p $(SLICE_DIR)/reports $(TOP_DIR)/reports
 	$(call hold_buffers,$(SLICE_DIR)/6_final.odb,$(SLICE_DIR)/reports/hold_buffers.txt)
 	$(call hold_buffers,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/reports/hold_buffers.txt)
-
-# one sample of rst_n
-# In mode func rst_n reaches only the reset synchronizer's first stage, and
-# that stage only the second stage and tready_q, in the final netlist of
-# each revision. This stands in for the crossing check's reset entry, which
-# takes no first stage that feeds two registers.
-.PHONY: reset-sample
-reset_sample = DB=$(1) FUNC_SDC=$(TOP_FUNC_SDC) SLICE_LIB=$(2) SLICE_LIB_FF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  $(OPENROAD) -no_init -no_splash -exit scripts/reset_sample.tcl > $(4) 2>&1; status=$$?; grep -v '^\[WARNING STA-1' $(4) | tail -n 6; \
-  grep -q '^RESET SAMPLE PASS' $(4) && [ $$status -eq 0 ]
-
-reset-sample: $(TOP_DIR)/6_final.odb $(TOP_B_DIR)/6_final.odb
-	mkdir -p $(TOP_DIR)/reports $(TOP_B_DIR)/reports
-	$(call reset_sample,$(TOP_DIR)/6_final.odb,$(SLICE_FINAL_LIB),$(SLICE_FINAL_LIB_FF),$(TOP_DIR)/reports/reset_sample.txt)
-	$(call reset_sample,$(TOP_B_DIR)/6_final.odb,$(SLICE_B_DIR)/pqd_slice_ss.lib,$(SLICE_B_DIR)/pqd_slice_ff.lib,$(TOP_B_DIR)/reports/reset_sample.txt)
 
 # unit pictures
 # The README's block picture and the slice run record's picture, drawn from

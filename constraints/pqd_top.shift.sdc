@@ -44,8 +44,8 @@ set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # core reset
 # The synchronizer's first stage still samples rst_n, but scan_mode (case analysis above) selects
-# rst_n itself for rst_core_n and rst_port_n, so its stages reach nothing else in this mode. rst_n
-# keeps its setup check into the first stage against the shift clock, and hold is not checked there
+# rst_n itself for rst_core_n. rst_n keeps its setup check into the first stage against the shift
+# clock, and hold is not checked there
 set reset_first_stage [get_cells u_reset_sync/first_stage*]
 set_false_path -hold -from [get_ports rst_n] -to $reset_first_stage
 

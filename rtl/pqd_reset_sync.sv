@@ -2,7 +2,7 @@ module pqd_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_port_n,
+  output logic rst_sync_n,
   output logic rst_core_n
 );
 
@@ -15,10 +15,10 @@ module pqd_reset_sync (
     second_stage <= first_stage;
   end
 
-  // rst_port_n is the first stage itself, so that TREADY's clear and the core
-  // reset come from one sample of rst_n and TREADY falls one edge ahead of the
-  // core reset even when that sample goes metastable.
-  assign rst_port_n = scan_mode ? rst_n : first_stage;
+  // rst_sync_n is the second stage without the scan bypass: it gates TREADY,
+  // which must change only at clk edges in scan mode too. The first stage
+  // feeds the second stage alone.
+  assign rst_sync_n = second_stage;
   assign rst_core_n = scan_mode ? rst_n : second_stage;
 
 endmodule

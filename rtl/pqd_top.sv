@@ -22,7 +22,7 @@ module pqd_top (
 );
 
   logic                rst_core_n;
-  logic                rst_port_n;
+  logic                rst_sync_n;
   logic                rst_dist_1;
   logic [7:0]          rst_dist_2;
 
@@ -78,7 +78,7 @@ module pqd_top (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_port_n (rst_port_n),
+    .rst_sync_n (rst_sync_n),
     .rst_core_n (rst_core_n)
   );
 
@@ -106,7 +106,7 @@ module pqd_top (
     if (!rst_core_n) begin
       t1_accept <= 1'b0;
     end else begin
-      t1_accept <= s_axis_tvalid && tready_q;
+      t1_accept <= s_axis_tvalid && s_axis_tready;
     end
   end
 
@@ -271,15 +271,17 @@ module pqd_top (
   );
 
   // TREADY at the row centre
+  // The synchronizer's second stage gates the register's output, so that TREADY is low from the
+  // edge at which the core reset falls, one edge before the register itself clears.
   always_ff @(posedge clk) begin
-    if (!rst_core_n || !rst_port_n) begin
+    if (!rst_core_n) begin
       tready_q <= 1'b0;
     end else begin
       tready_q <= !bist_hold && !(|queue_busy);
     end
   end
 
-  assign s_axis_tready = tready_q;
+  assign s_axis_tready = tready_q && rst_sync_n;
 
   // slices
   pqd_slice u_slice_0 (

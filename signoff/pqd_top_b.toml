@@ -89,9 +89,8 @@ reason = "request and acknowledge levels of the BIST and status handshakes, each
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.first_stage"]
-gated_by = ["u_reset_sync.second_stage", "u_bist_ctrl.hold", "u_lane_queue_*.busy"]
 modes = ["func"]
-reason = "the core reset is asynchronous at the pin and enters only the reset synchronizer, whose first stage feeds its second stage and the TREADY register, which the core reset also clears and BIST and full lane queues hold low"
+reason = "the core reset is asynchronous at the pin and enters only the reset synchronizer, whose first stage feeds its second stage alone; the second stage gives the core reset and gates TREADY"
 
 [[crossing]]
 scheme = "other"

@@ -251,8 +251,7 @@ add_region north_strip [list 0 $strip_bottom $die_width $strip_top] $strip_regis
 # configuration decoder and reset synchronizer at the row centre
 # The decoder broadcasts each beat's push to all eight lane queues within the cycle, so it sits in
 # the middle channel's column; left alone, placement drew it west to the header's lane. The
-# synchronizer's first stage also clears TREADY, which leaves at the centre, and is kept beside it
-# so that the stage keeps most of the cycle to settle.
+# synchronizer's second stage gates TREADY, which leaves at the centre, and is kept beside it.
 set decoder_half_width 15.0
 add_region decoder [list [expr {$centre - $decoder_half_width}] $spine_bottom \
   [expr {$centre + $decoder_half_width}] $spine_top] [instances_named {u_config_decoder/* u_reset_sync/*}]
