@@ -19,12 +19,14 @@ module pqd_reset_skew_tb;
   localparam int TREADY_LOW_AFTER_RISE = 2;
   localparam int TREADY_RISE_EDGE = 4;
   localparam int REPORT_LIMIT = 20;
+  localparam int SECOND_STAGE_FORCE_PS = 100;
 
   `include "tb/pqd_top_ports.svh"
 
   string      case_name;
   bit         fall_late;
   bit         rise_late;
+  bit         settling;
   int         seed;
   int         first_seed;
   int         resets;
@@ -100,8 +102,9 @@ module pqd_reset_skew_tb;
         core_reset_edges++;
         if (s_axis_tready !== 1'b0) begin
           fail($sformatf({"s_axis_tready %b while T1's accept flag is held in reset ",
-                          "(rst_core_n %b, rst_port_n %b, tready stage %b, t1_accept %b)"},
-                         s_axis_tready, dut.rst_core_n, dut.rst_port_n, `TREADY_STAGE, dut.t1_accept));
+                          "(rst_core_n %b, first stage %b, second stage %b, tready stage %b, t1_accept %b)"},
+                         s_axis_tready, dut.rst_core_n, dut.u_reset_sync.first_stage,
+                         dut.u_reset_sync.second_stage, `TREADY_STAGE, dut.t1_accept));
         end
       end
       if (dut.u_config_decoder.rst_n !== 1'b1 || queue_reset_n !== 8'hFF) begin
@@ -122,7 +125,8 @@ module pqd_reset_skew_tb;
 
   // reset bound of the interface, on the values just after each rising edge
   // A direction whose sample is forced late is not held to it, since a late
-  // sample of rst_n moves TREADY by one edge.
+  // sample of rst_n moves TREADY by one edge. The settling case keeps the fall
+  // bound, because its second stage still falls at edge 2.
   always @(negedge clk) begin
     if (reset_started && reset_number > 0) begin
       if (!fall_late && !reset_released && fall_edge >= TREADY_FALL_EDGE && s_axis_tready !== 1'b0) begin
@@ -213,12 +217,54 @@ module pqd_reset_skew_tb;
       fail($sformatf("the flop named for TREADY reads %b after edge 1, not %b, so it does not sample rst_n",
                      `TREADY_STAGE, new_level));
     end
+
+    @(negedge clk);
+    if (dut.u_reset_sync.second_stage !== new_level) begin
+      fail($sformatf("the synchronizer's second stage reads %b after edge 2, not %b", dut.u_reset_sync.second_stage,
+                     new_level));
+    end
+  endtask
+
+  // first stage settling at the fall
+  // The first stage holds 1 through edge 1, so every register that reads it
+  // takes the fall one edge late, and the second stage is forced to fall at
+  // edge 2 as it does unforced. That force comes 100 ps after edge 2, clear of
+  // the cell models' 10 ps output step, so no register clocked at edge 2 sees
+  // it early. It is released after edge 3, once the flop's own input is 0.
+  task automatic settling_fall();
+    force dut.u_reset_sync.first_stage = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    release dut.u_reset_sync.first_stage;
+    if (dut.u_reset_sync.first_stage !== 1'b1 || dut.u_reset_sync.second_stage !== 1'b1) begin
+      fail($sformatf("the synchronizer reads first stage %b, second stage %b after edge 1, not both held at 1",
+                     dut.u_reset_sync.first_stage, dut.u_reset_sync.second_stage));
+    end
+
+    @(posedge clk);
+    #(SECOND_STAGE_FORCE_PS / 1000.0);
+    force dut.u_reset_sync.second_stage = 1'b0;
+    @(negedge clk);
+    if (dut.u_reset_sync.first_stage !== 1'b0 || dut.u_reset_sync.second_stage !== 1'b0) begin
+      fail($sformatf("the synchronizer reads first stage %b, second stage %b after edge 2, not both fallen",
+                     dut.u_reset_sync.first_stage, dut.u_reset_sync.second_stage));
+    end
+
+    @(posedge clk);
+    @(negedge clk);
+    release dut.u_reset_sync.second_stage;
+    if (dut.u_reset_sync.first_stage !== 1'b0 || dut.u_reset_sync.second_stage !== 1'b0) begin
+      fail($sformatf("the synchronizer reads first stage %b, second stage %b after edge 3 and the release",
+                     dut.u_reset_sync.first_stage, dut.u_reset_sync.second_stage));
+    end
   endtask
 
   // each edge of rst_n after power-up
   always @(negedge rst_n) begin
     if (reset_number > 0) begin
-      if (fall_late) begin
+      if (settling) begin
+        settling_fall();
+      end else if (fall_late) begin
         late_sample(1'b1);
       end else begin
         on_time_sample(1'b0);
@@ -302,11 +348,17 @@ module pqd_reset_skew_tb;
     first_seed = seed;
     fall_late = $test$plusargs("fall_late");
     rise_late = $test$plusargs("rise_late");
-    case ({fall_late, rise_late})
-      2'b00: case_name = "unforced";
-      2'b10: case_name = "fall sampled one edge late";
-      2'b01: case_name = "rise sampled one edge late";
-      default: case_name = "fall and rise sampled one edge late";
+    settling = $test$plusargs("settling");
+    case ({settling, fall_late, rise_late})
+      3'b000: case_name = "unforced";
+      3'b010: case_name = "fall sampled one edge late";
+      3'b001: case_name = "rise sampled one edge late";
+      3'b011: case_name = "fall and rise sampled one edge late";
+      3'b100: case_name = "first stage settling at the fall";
+      default: begin
+        $display("RESET SKEW FAIL: +settling forces the fall itself and takes neither +fall_late nor +rise_late");
+        $finish;
+      end
     endcase
 
     reset_number = 0;

@@ -3,7 +3,8 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: tests/reset/run.sh [--rtl DIR] [--stage HIERARCHICAL_NAME] [--out DIR] [--seed N] [--resets N]" >&2
+  echo "usage: tests/reset/run.sh [--rtl DIR] [--stage HIERARCHICAL_NAME] [--out DIR] [--seed N] [--resets N]" \
+    "[--jobs N]" >&2
   exit 2
 }
 
@@ -12,6 +13,7 @@ stage=dut.u_reset_sync.first_stage
 out_dir=build/reset_skew
 seed=1
 resets=32
+jobs=3
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || usage
   case "$1" in
@@ -20,6 +22,7 @@ while [ $# -gt 0 ]; do
     --out) out_dir="$2" ;;
     --seed) seed="$2" ;;
     --resets) resets="$2" ;;
+    --jobs) jobs="$2" ;;
     *) usage ;;
   esac
   shift 2
@@ -36,6 +39,7 @@ fail() {
 [[ "$stage" =~ ^[A-Za-z_][A-Za-z0-9_.]*$ ]] || fail "the stage must be a plain hierarchical name"
 [[ "$seed" =~ ^[0-9]+$ ]] || fail "the seed must be a number"
 [[ "$resets" =~ ^[0-9]+$ ]] && [ "$resets" -gt 0 ] || fail "the reset count must be a positive number"
+[[ "$jobs" =~ ^[0-9]+$ ]] && [ "$jobs" -gt 0 ] || fail "the job count must be a positive number"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -d "$rtl_dir" ] || fail "missing $rtl_dir"
 stdcell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
@@ -67,25 +71,33 @@ if ! iverilog -g2012 -DTREADY_STAGE="$stage" -o "$out_dir/reset_skew.vvp" -s pqd
   fail "compilation failed, see $out_dir/compile.log"
 fi
 
-# the three cases run side by side
-cases=(unforced fall_late rise_late)
-pids=()
+# cases side by side, at most --jobs at once
+cases=(unforced fall_late rise_late settling)
 for case_name in "${cases[@]}"; do
+  rm -f "$out_dir/$case_name.log" "$out_dir/$case_name.status"
+done
+for case_name in "${cases[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n || true
+  done
   plusargs=(+seed="$seed" +resets="$resets")
   [ "$case_name" = unforced ] || plusargs+=(+"$case_name")
-  vvp -n "$out_dir/reset_skew.vvp" "${plusargs[@]}" >"$out_dir/$case_name.log" 2>&1 &
-  pids+=($!)
+  (
+    status=0
+    vvp -n "$out_dir/reset_skew.vvp" "${plusargs[@]}" >"$out_dir/$case_name.log" 2>&1 || status=$?
+    echo "$status" >"$out_dir/$case_name.status"
+  ) &
 done
+wait
 
 failed=0
-for i in "${!cases[@]}"; do
-  case_name="${cases[$i]}"
+for case_name in "${cases[@]}"; do
   log="$out_dir/$case_name.log"
-  status=0
-  wait "${pids[$i]}" || status=$?
-  grep -v '\$finish called' "$log" | sed "s/^/$case_name: /" || true
-  verdict=$(grep -v '\$finish called' "$log" | tail -n 1 || true)
-  if [ "$status" -ne 0 ] || [[ "$verdict" != "RESET SKEW PASS "* ]]; then
+  status=$(cat "$out_dir/$case_name.status" 2>/dev/null || echo missing)
+  grep -v '\$finish called' "$log" 2>/dev/null | sed "s/^/$case_name: /" || true
+  verdict=$(grep -v '\$finish called' "$log" 2>/dev/null | tail -n 1 || true)
+  if [ "$status" != 0 ] || [[ "$verdict" != "RESET SKEW PASS "* ]]; then
+    [ "$status" = 0 ] || echo "$case_name: vvp exit status $status"
     failed=$((failed + 1))
   fi
 done
