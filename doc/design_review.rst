@@ -252,15 +252,18 @@ that they touch.
        and the beat taken there was dropped. A reset stage of TREADY's
        own, sampling ``rst_n`` apart from the core's synchronizer, left
        the same drop whenever the two flops took a fall at different
-       edges.
+       edges. A clear of ``tready_q`` from the synchronizer's first stage
+       left it whenever that stage was still settling at the next edge and
+       its two readers took it differently.
      - high
-     - The reset synchronizer's first stage clears ``tready_q``, so
-       TREADY and the core reset come from one sample of ``rst_n`` and
-       TREADY falls one edge ahead of the core's control. The
-       synchronizer sits at the row centre beside ``tready_q`` (sections
-       Resets and Floorplan).
+     - ``s_axis_tready`` is ``tready_q`` gated by the reset
+       synchronizer's second stage, and ``tready_q`` takes the core reset.
+       TREADY therefore falls at the edge at which the core reset falls,
+       one edge ahead of the core's control, and the synchronizer's first
+       stage feeds its second stage alone. The synchronizer sits at the
+       row centre beside ``tready_q`` (sections Resets and Floorplan).
      - ``+test=core_reset``, ``+test=resets``, ``+test=bist``, the reset
-       skew bench (``make reset-skew``), ``make reset-sample``
+       skew bench (``make reset-skew``), the crossing check of sign-off
    * - D2
      - Both modes held ``scan_en`` by case analysis, so no path from the
        ``scan_en`` pin to an SE pin was timed in either mode, and the

@@ -205,14 +205,14 @@ at the block's mean arrival.
 With those minimums the stream and credit inputs carry most of the top's
 hold buffers. The top repairs hold once, after its ECO stage has balanced
 the tree on extracted wires, with a margin of 12 ps. Before that repair
-the worst stream input reads -18.8 ps of hold slack at FF and the worst
-credit input -15.0 ps, with the register that signoff takes at FF as the
+the worst stream input reads -18.4 ps of hold slack at FF and the worst
+credit input -16.1 ps, with the register that signoff takes at FF as the
 inputs' reference (``make input-hold`` on the top built from commit
-``a8bc6b0``, run record TREADY from one sample of rst_n). A chip that
-guarantees 20 ps of minimum delay outside these ports, counted from the
-same mean arrival, would leave all but 65 stream inputs and six credit
-inputs above that margin without a hold buffer, and 40 ps would leave
-every one of them.
+``3098f28``, run record TREADY gated by the second reset stage). A chip
+that guarantees 20 ps of minimum delay outside these ports, counted from
+the same mean arrival, would leave all but 57 stream inputs and three
+credit inputs above that margin without a hold buffer, and 40 ps would
+leave every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +272,9 @@ which is a 2 fF receiver pin and 20 um of wire at 0.18 fF/um. In mode
 ``func``, ``scan_en`` and ``scan_mode`` are held low by case analysis. In
 mode ``shift`` only ``scan_mode`` is held high, and ``scan_en`` is timed
 like every other port, from the pin to the SE pin of every scan flop in the
-top and the slices. ``s_axis_tready`` leaves a register and does not depend
-on ``s_axis_tvalid``.
+top and the slices. ``s_axis_tready`` is a register gated by the core reset
+synchronizer's second stage, changes only at rising edges of ``clk`` and
+does not depend on ``s_axis_tvalid``.
 
 The budgets are the same at both speed grades, since the fabric and the
 tensor array keep their own delays. At 1.2 GHz the block's side of each
@@ -687,15 +688,16 @@ views are written by the same targets into the base's build folders, and
 of commit ``db71f6c`` wrote revision B's views, which carry the arcs of
 ``scan_en`` that earlier views lacked (run record TREADY reset and scan
 enable timing). The top was then built again with commit ``a8bc6b0``,
-which takes TREADY's clear from the core reset synchronizer's first stage,
-and its views and the sign-off results of all eight variants were written
-again into the hand-off, whose manifest names commit ``a8bc6b0`` as clean
-(run record TREADY from one sample of rst_n). The slices read SIGNOFF
-PASS, and the top SIGNOFF OPEN on one item of the crossing check, so the
-top is not signed off. Against the hand-off before that run, the slice's
-abstract is unchanged byte for byte, and the top's differs only in the
-obstruction layers SLVTN and SLVTP, since the top now holds ten SLVT
-cells. The slice abstract, the top's abstract and the slice's pin order
+and again with commit ``3098f28``, which gates TREADY with the core reset
+synchronizer's second stage. Its views and the sign-off results of all
+eight variants were written again into the hand-off, whose manifest names
+commit ``3098f28``, modified only in the figures that the sign-off runs
+recorded, and all eight read SIGNOFF PASS (run record
+TREADY gated by the second reset stage). Against the hand-off of commit
+``a8bc6b0`` both abstracts are unchanged apart from their dates, and the
+top's Liberty views change in the arcs to ``s_axis_tready``. Against the
+hand-off before that, the top's abstract differs only in the obstruction
+layers SLVTN and SLVTP, since the top holds SLVT cells. The slice abstract, the top's abstract and the slice's pin order
 keep release 1.2's outline, pins and pin order by the plan, but the
 abstracts of release 1.3's builds were compared only with the hand-off
 before this run, not with release 1.2's. Release 1.3 is not yet declared, so the hand-off of

@@ -141,8 +141,9 @@ Fabric stream
 -------------
 
 A beat moves on a rising edge of ``clk`` at which ``s_axis_tvalid`` and
-``s_axis_tready`` are both high. ``s_axis_tready`` leaves a register and
-does not depend on ``s_axis_tvalid``.
+``s_axis_tready`` are both high. ``s_axis_tready`` is a register gated by
+the second stage of the core reset synchronizer. Both change only at
+rising edges of ``clk``, and neither depends on ``s_axis_tvalid``.
 
 ``s_axis_tuser`` selects the kind of beat:
 
@@ -364,8 +365,8 @@ Reset          Minimum        Effect
 
 ``rst_n`` passes a two-flop synchronizer, so the core sees each of its
 edges two or three cycles late. ``s_axis_tready`` is low at every edge at
-which the core is in reset. It falls at the second rising edge of ``clk``
-after ``rst_n`` falls, or at the third, together with the core's reset,
+which the core is in reset. It falls together with the core's reset, at
+the second rising edge of ``clk`` after ``rst_n`` falls, or at the third
 when the synchronizer's first stage goes metastable. A beat offered at the
 edge at which it falls is still taken, so ``s_axis_tready`` is first
 sampled low one edge later. It rises at least two and at most four cycles

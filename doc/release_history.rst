@@ -74,8 +74,18 @@ read SIGNOFF PASS again. Every top variant reads SIGNOFF OPEN on one item
 of the crossing check, whose reset scheme cannot take a first stage that
 feeds two registers, and ``make reset-sample`` checks that structure in
 its place. Release 1.3 is declared once one clean build of one commit
-reads SIGNOFF PASS for all eight variants, which the open crossing item
-prevents for the top while it stands.
+reads SIGNOFF PASS for all eight variants.
+
+That structure let two registers read one sample that may still be
+settling, so a fall could reach the core reset an edge before TREADY. From
+commit ``3098f28`` the first stage feeds the second stage alone,
+``tready_q`` takes the core reset, and TREADY is ``tready_q`` gated by the
+second stage, so it still falls at the second edge after ``rst_n`` falls.
+The top was built again from synthesis, and all eight variants read
+SIGNOFF PASS, the crossing check included (run record TREADY gated by the
+second reset stage). ``make reset-sample`` and the pending row are gone.
+The build reused the slices' stages of an earlier build folder, so it does
+not declare the release.
 
 Against release 1.2 the base holds 465 more cells in each slice and 304
 more in the top, with the spares and the repair that came with them. The

@@ -367,9 +367,10 @@ one cycle in T2 at full rate.
 TREADY is built from two registers. Each lane registers ``busy_q``, high
 when its occupancy after the edge is 2 or more. The row centre registers
 ``tready_q``, high when the core is out of reset, no BIST request holds the
-stream and no ``busy_q`` is high, and ``s_axis_tready`` is ``tready_q``.
-TREADY in the cycle after edge ``e + 1`` thus reflects the occupancies
-after edge ``e``.
+stream and no ``busy_q`` is high. ``s_axis_tready`` is ``tready_q`` gated
+by the reset synchronizer's second stage (section Resets), which is high
+outside a reset. TREADY in the cycle after edge ``e + 1`` thus reflects
+the occupancies after edge ``e``.
 
 The threshold of 2 follows from the beats in flight. Let the occupancy of a
 lane become 2 at edge ``e``, having been at most 1 at edge ``e - 1``. Its
@@ -383,9 +384,8 @@ path, should the row-long busy wiring need one. A threshold of 3 would use
 all five places, and a threshold of 1 would drop TREADY at full rate, where
 each occupancy stays at 1.
 
-The occupancy counters, ``busy_q`` and ``tready_q`` take the core reset,
-and ``tready_q`` also the reset synchronizer's first stage (section
-Resets). The queue words take none.
+The occupancy counters, ``busy_q`` and ``tready_q`` take the core reset.
+The queue words take none.
 
 Lane count
 ----------
@@ -572,18 +572,19 @@ registers it once more (``rst_q``) and uses that. The top's T3 register and
 credit register of lane ``k`` take ``rst_dist_2[k]``, so they are reset one
 stage ahead of their slice.
 
-TREADY's clear comes from the same sample of ``rst_n``. ``pqd_reset_sync``
-also gives its first stage as ``rst_port_n``, which clears ``tready_q`` at
-the edge at which ``rst_core_n`` falls, and ``rst_core_n`` holds it low
-until the control leaves reset. Whichever edge first takes the fall, and
-also when the first stage goes metastable, TREADY therefore falls one edge
-ahead of the core reset and is low at every edge at which T1's accept
-flag, the decoder and the lane queues are in reset. The synchronizer sits
-at the row centre beside ``tready_q``. Its first stage feeds two registers,
-its second stage and ``tready_q``, so a sample must settle within one
-cycle, less the short path to either register, for the two to agree. That
-is the same window in which the first stage of any two-flop synchronizer
-must settle. The slice needs no such clear, since its ``rec_ready``
+TREADY falls with the core reset. ``pqd_reset_sync`` also gives its
+second stage as ``rst_sync_n``, without the scan bypass, and
+``s_axis_tready`` is the AND of ``tready_q`` and ``rst_sync_n``. TREADY therefore
+falls at the edge at which ``rst_core_n`` falls, one edge before
+``tready_q`` itself clears, and ``rst_core_n`` holds ``tready_q`` low until
+the control leaves reset. Whichever edge takes the fall of ``rst_n``,
+TREADY is low at every edge at which T1's accept flag, the decoder and the
+lane queues are in reset, since all of them follow the one second stage.
+T1's accept flag takes ``s_axis_tvalid`` and ``s_axis_tready`` as they
+leave the block. The first stage feeds the second stage alone, so no two
+registers read a sample that may still be settling. The synchronizer sits
+at the row centre beside ``tready_q``, since its second stage drives
+TREADY's gate. The slice needs no such clear, since its ``rec_ready``
 register reads the slice's ``rst_n``, a synchronous input, and falls one
 edge before ``rst_q``.
 
@@ -694,7 +695,7 @@ every multi-bit crossing is qualified by one.
      - pin, ``clk``
      - reset synchronizer
      - the raw reset reaches only the first stage of ``pqd_reset_sync``,
-       which feeds its second stage and ``tready_q``
+       which feeds its second stage alone
    * - ``trst_n``
      - pin, ``tck``
      - asynchronous clear
@@ -722,8 +723,10 @@ another only once a cluster.
 Each slice has four chains and the top eight, 40 in all. Chain ``k`` of
 slice ``s`` runs from ``scan_in[4s+k]`` to ``scan_out[4s+k]``, and the
 top's chains use bits 32 to 39. ``scan_en`` selects shift. ``scan_mode``
-holds every clock gate open and makes ``rst_core_n`` and ``rst_port_n``
-follow ``rst_n`` directly, past the synchronizer. In the slice,
+holds every clock gate open and makes ``rst_core_n`` follow ``rst_n``
+directly, past the synchronizer. TREADY's gate takes the second stage
+itself, so that TREADY changes only at ``clk`` edges in scan mode too. In
+the slice,
 ``scan_en`` reaches every SE pin through three buffers, a branch buffer
 for each sixteen leaf buffers and a leaf buffer for each 32 SE pins, both
 grouped by location. The top's fanout limit of 24 gives its own SE pins a
@@ -1077,8 +1080,9 @@ and the 6 um north strip leave 8 um for the clearances between them. Slice
 ``k`` has its origin at (10 + 64k, 24) um. The spine holds T1, the lane
 queues and the decoder, each lane under its own slice, with the centre
 logic (accept flag, TREADY, reset synchronizer, decoder, BIST start) at
-x = 261 um. The TAP and the BIST control sit at its west end. The north
-strip holds T3 and the credit registers.
+x = 261 um. The reset synchronizer sits there rather than at the west end,
+since its second stage gates TREADY. The TAP and the BIST control sit at
+its west end. The north strip holds T3 and the credit registers.
 
 .. list-table::
    :header-rows: 1
@@ -1292,7 +1296,7 @@ failing test, and is made as an ECO or in a new run of both levels.
 Release 1.3's base changes it in two places, each in new runs of the
 levels that it touches. It puts the IDCODE version field on tie cells for
 metal-only changes (section Spare cells and metal-only changes), and it
-clears TREADY from the reset synchronizer's first stage, so that TREADY
+gates TREADY with the reset synchronizer's second stage, so that TREADY
 is low at every edge at which the control behind it is in reset (section
 Resets), which the locked bench checks. A revision's RTL is a patch in ``eco/``, so ``rtl/`` stays the
 base's.

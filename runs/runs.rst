@@ -59,6 +59,9 @@ Level          Stage reached     WNS ps   TNS ps   Hold ps   Overflow  DRC    Ar
 ``pqd_top``    GDS, sign-off     +18.3    0        +5.4      0         0      3,506      701      TREADY from one sample of rst_n
 ``pqd_top``    GDS, sign-off     +18.3    0        +5.4      0         0      3,506      701      TREADY from one sample of rst_n,
                                                                                                   revision B
+``pqd_top``    GDS, sign-off     +12.1    0        +10.4     0         0      3,508      722      TREADY gated by the second reset stage
+``pqd_top``    GDS, sign-off     +12.1    0        +10.4     0         0      3,508      722      TREADY gated by the second reset stage,
+                                                                                                  revision B
 =============  ================  =======  =======  ========  ========  =====  =========  =======  ========================================
 
 Figures of a run to GDS are signoff's, from extracted parasitics and with
@@ -185,3 +188,8 @@ read SIGNOFF OPEN on the crossing check's reset entry, which
 check. The four slice variants, run again for the top's new RTL in their
 bench, read SIGNOFF PASS with their recorded figures. It is not a clean
 build.
+
+The record TREADY gated by the second reset stage holds the two last rows,
+the top built again from synthesis with commit ``3098f28`` on the slices of
+the build of commit ``db71f6c``, reused by content, with setup at 833.3 ps.
+All eight variants read SIGNOFF PASS. It is not a clean build.
