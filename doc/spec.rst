@@ -364,7 +364,7 @@ data[63:0]}``. An empty queue, or one whose head leaves on the same edge
 with nothing behind it, loads its head register directly, so a word spends
 one cycle in T2 at full rate.
 
-TREADY is built from two registers. Each lane registers ``busy_q``, high
+TREADY is built from two registers and a gate. Each lane registers ``busy_q``, high
 when its occupancy after the edge is 2 or more. The row centre registers
 ``tready_q``, high when the core is out of reset, no BIST request holds the
 stream and no ``busy_q`` is high. ``s_axis_tready`` is ``tready_q`` gated
