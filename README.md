@@ -59,9 +59,8 @@ checks of both revisions. A pair of figures gives the 1.125 GHz grade
 before the 1.2 GHz grade. Figures that do not depend on the period stand
 once, since each revision has one layout for both grades. The function
 checks come from the sign-off runs of that build and from `make ci` on a
-clean checkout of commit `5df82a3` with an empty HOME ("16 passed, 0
-failed", 30 min, beside the build), which adds the reset skew bench's
-settling case.
+clean checkout of commit `db1f0ac` with an empty HOME ("16 passed, 0
+failed", 33 min), which adds the reset skew bench's settling case.
 
 | target | limit | release 1.2 | release 1.3 base | release 1.3 revision B | source |
 |---|---|---|---|---|---|
