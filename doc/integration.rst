@@ -694,8 +694,9 @@ eight variants were written again into the hand-off, whose manifest names
 commit ``3098f28``, modified only in the figures that the sign-off runs
 recorded, and all eight read SIGNOFF PASS (run record
 TREADY gated by the second reset stage). Against the hand-off of commit
-``a8bc6b0`` both abstracts are unchanged apart from their dates, and the
-top's Liberty views change in the arcs to ``s_axis_tready``. Against the
+``a8bc6b0`` both abstracts are unchanged apart from their dates. The
+top's Liberty views differ in every pin's arcs, since the top was laid out
+again. Against the
 hand-off before that, the top's abstract differs only in the obstruction
 layers SLVTN and SLVTP, since the top holds SLVT cells. The slice abstract, the top's abstract and the slice's pin order
 keep release 1.2's outline, pins and pin order by the plan, but the
